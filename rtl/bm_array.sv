@@ -56,9 +56,13 @@ module bm_array
   end
 
   // stage clocks
+  // The two wide stages (1,280 and 1,344 flops) have one gate for each pair
+  // of target states, so that each gate's subtree stays shallow.
+  localparam int GATE_GROUPS = 4;
+  localparam int TARGETS_PER_GATE = NUM_STATES / GATE_GROUPS;
   logic partial_clk;
-  logic magnitude_clk;
-  logic metric_clk;
+  logic [GATE_GROUPS-1:0] magnitude_clk;
+  logic [GATE_GROUPS-1:0] metric_clk;
 
   clock_gate partial_gate (
     .clk         (clk),
@@ -67,22 +71,26 @@ module bm_array
     .gated_clk   (partial_clk)
   );
 
-  clock_gate magnitude_gate (
-    .clk         (clk),
-    .enable      (partial_valid),
-    .test_enable (scan_en),
-    .gated_clk   (magnitude_clk)
-  );
+  for (genvar group = 0; group < GATE_GROUPS; group++) begin : magnitude_gates
+    clock_gate magnitude_gate (
+      .clk         (clk),
+      .enable      (partial_valid),
+      .test_enable (scan_en),
+      .gated_clk   (magnitude_clk[group])
+    );
+  end
 
   // The branch metrics are cleared in the cycle after the last valid stage,
   // so that an identity stage adds zero without a gate inside the
   // add-compare-select loop.
-  clock_gate metric_gate (
-    .clk         (clk),
-    .enable      (magnitude_valid | metric_valid),
-    .test_enable (scan_en),
-    .gated_clk   (metric_clk)
-  );
+  for (genvar group = 0; group < GATE_GROUPS; group++) begin : metric_gates
+    clock_gate metric_gate (
+      .clk         (clk),
+      .enable      (magnitude_valid | metric_valid),
+      .test_enable (scan_en),
+      .gated_clk   (metric_clk[group])
+    );
+  end
 
   // partial sums against the current point, with the wanted point at +a and -a
   logic signed [DISTANCE_WIDTH:0] amplitude_signed;
@@ -122,7 +130,7 @@ module bm_array
       magnitude_t magnitude_minus_i;
       magnitude_t magnitude_minus_q;
 
-      always_ff @(posedge magnitude_clk) begin
+      always_ff @(posedge magnitude_clk[target / TARGETS_PER_GATE]) begin
         magnitude_plus_i <= quantize(partial_plus_i[target] - distance_t'(previous_point_i[source]));
         magnitude_plus_q <= quantize(partial_plus_q[target] - distance_t'(previous_point_q[source]));
         magnitude_minus_i <= quantize(partial_minus_i[target] - distance_t'(previous_point_i[source]));
@@ -149,7 +157,7 @@ module bm_array
       assign term_best_q = soft_q[SOFT_WIDTH-1] ? term_minus_q : term_plus_q;
 
       // branch metric and wanted soft values
-      always_ff @(posedge metric_clk) begin
+      always_ff @(posedge metric_clk[target / TARGETS_PER_GATE]) begin
         branch_metric[target][source] <= magnitude_valid ? BM_WIDTH'(term_best_i) + BM_WIDTH'(term_best_q) : '0;
         soft_value_1[target][source] <= soft_i;
         soft_value_0[target][source] <= soft_q;

@@ -32,7 +32,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/mlse_tile/place.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -1,5 +1,6 @@
-# the core is sized from the synthesized cell area times 1.25, the growth
-# expected from scan, the clock tree and repair, at 54% routed utilization;
+# the core is sized from the synthesized cell area times 1.10, the growth
+# from scan, the clock tree and repair measured on the first routed tile
+# (runs/mlse_tile_first_route.rst: 10%), at 54% routed utilization;
 # the die is square and a whole multiple of 8.64 um, so that every tile copy
 # sits on the same tracks, rows and straps
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -9,7 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-set core_side [expr {sqrt($cell_area * 1.25 / 0.54)}]
+set core_side [expr {sqrt($cell_area * 1.10 / 0.54)}]
 set margin 1.08
 set die_side [expr {ceil(($core_side + 2 * $margin) / 8.64) * 8.64}]
 set core_end [expr {$die_side - $margin}]

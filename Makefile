@@ -28,7 +28,9 @@ cases:
 # later stage follows; stamps are rewritten only when their content changes,
 # so make's dates stand for the inputs' contents
 stamps = build/$(1)/stamps
-config_section = awk '/^\# $(2)/{p=1;next} /^\# /{p=0} p' flow/$(1)/config.mk
+# a section runs from its heading to the next heading; comments inside it count
+config_headings := design|tile views|synthesis|timing corners|floorplan|placement|clock tree|routing
+config_section = awk '/^\# ($(config_headings))$$/{p = ($$0 ~ /^\# $(2)$$/); next} p' flow/$(1)/config.mk
 
 define hash_stamp
 	@mkdir -p $(dir $@)
@@ -166,9 +168,8 @@ tile-early: tile-place
 ci:
 	bash tests/run_ci.sh
 
-# signoff of every level is not built yet
+# every level from its sources to GDS, sign-off and the own checks on the final data
 signoff:
-	@echo "$@: this target is not built yet" >&2
-	@false
+	bash tests/run_signoff.sh
 
 include flow/mlse_top/top.mk

@@ -4,36 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-check() {
-  local name="$1"
-  shift
-  local log="build/ci/${name}.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  ${name}  ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  ${name}  ($((SECONDS - start)) s), log ${log}:"
-    tail -n 25 "$log" | sed 's/^/    /'
-  fi
-}
-
-# signoff exits 0 on OPEN and PARTIAL; its verdict line says which
-verdict() {
-  local expected="$1"
-  shift
-  local output
-  output="$("$@" 2>&1)"
-  local status=$?
-  echo "$output"
-  [ "$status" -eq 0 ] && grep -q "^SIGNOFF ${expected} " <<<"$output"
-}
+CHECK_LOGS=build/ci
+source tests/checks.sh
 
 cases_current() {
   rm -rf build/ci/cases
@@ -54,9 +26,4 @@ check tile-floorplan-fault make tile-check-floorplan-fault
 check tile-early verdict PARTIAL make tile-early
 check top-early verdict PARTIAL make top-early TILE_VIEWS=build/top_flow/abstract
 
-echo
-if [ ${#failures[@]} -gt 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+summary

@@ -6,38 +6,38 @@ set ::clock_tree_built 1
 set sdc_start [clock seconds]
 read_sdc constraints/mlse_top.$mode.sdc
 
-# The tile's own exceptions, from its crossings on, under every copy, each
-# pin pattern found in each. Only func has any.
-if {$mode eq "func"} {
-  set stream [open constraints/mlse_tile.func.sdc]
-  set text [read $stream]
-  close $stream
-  set section [string first "\n# ring to core crossings" $text]
-  if {$section < 0} {
-    puts "FAIL constraints: no crossings section in constraints/mlse_tile.func.sdc"
-    exit 2
-  }
-  set tile_exceptions [string range $text $section end]
-  set patterns [concat {*}[lmap {match list} [regexp -all -inline {get_pins \{([^\}]*)\}} $tile_exceptions] {
-    set list
-  }]]
-  if {![llength $patterns]} {
-    puts "FAIL constraints: no pins in the crossings section of constraints/mlse_tile.func.sdc"
-    exit 2
-  }
-  foreach tile $tiles {
-    current_instance $tile
-    foreach pattern $patterns {
-      if {![llength [get_pins -quiet $pattern]]} {
-        puts "FAIL constraints: the tile's $pattern matches nothing under $tile"
-        exit 2
-      }
-    }
-    eval $tile_exceptions
-  }
-  current_instance
+# The tile's own crossing exceptions of the same mode, under every copy,
+# each pin pattern found in each
+set tile_sdc constraints/mlse_tile.$mode.sdc
+set marker [dict get {func "\n# ring to core crossings" shift "\n# crossings"} $mode]
+set stream [open $tile_sdc]
+set text [read $stream]
+close $stream
+set section [string first $marker $text]
+if {$section < 0} {
+  puts "FAIL constraints: no crossings section in $tile_sdc"
+  exit 2
 }
-puts "constraints: constraints/mlse_top.$mode.sdc[expr {$mode eq "func" ? ", the tile's crossings under 8 copies" : ""}], read in [expr {[clock seconds] - $sdc_start}] s"
+set tile_exceptions [string range $text $section end]
+set patterns [concat {*}[lmap {match list} [regexp -all -inline {get_pins \{([^\}]*)\}} $tile_exceptions] {
+  set list
+}]]
+if {![llength $patterns]} {
+  puts "FAIL constraints: no pins in the crossings section of $tile_sdc"
+  exit 2
+}
+foreach tile $tiles {
+  current_instance $tile
+  foreach pattern $patterns {
+    if {![llength [get_pins -quiet $pattern]]} {
+      puts "FAIL constraints: the tile's $pattern matches nothing under $tile"
+      exit 2
+    }
+  }
+  eval $tile_exceptions
+}
+current_instance
+puts "constraints: constraints/mlse_top.$mode.sdc, the crossings of $tile_sdc under 8 copies, read in [expr {[clock seconds] - $sdc_start}] s"
 
 # worst slack, and the worst paths through the copies' pins
 set edge_pins [get_pins -of_objects [get_cells $tiles]]

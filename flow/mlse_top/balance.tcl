@@ -53,12 +53,16 @@ proc add_delay {stage sinks target} {
   set cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
   lassign [$stage getLocation] x y
   set added 0
+  set index 0
   while {$target - [mean_arrival $sinks] >= 10 && $added < 24} {
-    set delay [odb::dbInst_create $block $cell [$stage getName]_delay_$added]
+    while {[$block findInst [$stage getName]_delay_$index] ne "NULL"} {
+      incr index
+    }
+    set delay [odb::dbInst_create $block $cell [$stage getName]_delay_$index]
     $delay setLocation $x [expr {$y + ($added % 2 ? 270 : -270)}]
     $delay setPlacementStatus PLACED
     set chain [[$stage findITerm A] getNet]
-    set link [odb::dbNet_create $block [$stage getName]_link_$added]
+    set link [odb::dbNet_create $block [$stage getName]_link_$index]
     $link setSigType CLOCK
     [$stage findITerm A] disconnect
     [$delay findITerm A] connect $chain
@@ -104,10 +108,11 @@ if {[mean_arrival $gated] > [mean_arrival $plain]} {
 puts [format "balance: ring registers, %d gated at %.1f ps, %d ungated at %.1f ps, %d delay buffers" \
   [llength $gated] [mean_arrival $gated] [llength $plain] [mean_arrival $plain] $added]
 
-# Each tile's ring_clk pin is delayed until the tile's ring flops, its own
-# ring insertion later, meet the mean of the top's ring registers.
-set ring_flops [concat $gated $plain]
-set ring_target [expr {[mean_arrival $ring_flops] - $::env(TILE_RING_INSERTION_PS)}]
+# The row chain reaches the tiles' ring_clk pins in ring order, each row
+# later than the one before, so every tile-to-tile ring path would need hold
+# buffers. Each pin is delayed to the latest one, and the top's ring
+# registers to the tiles' ring flops, their own ring insertion later.
+set pin_stages {}
 for {set pair 0} {$pair < 8} {incr pair} {
   set stage [$block findInst clock_ring_pin_$pair]
   set pins {}
@@ -116,9 +121,23 @@ for {set pair 0} {$pair < 8} {incr pair} {
       lappend pins $iterm
     }
   }
-  set added [add_delay $stage $pins $ring_target]
-  puts [format "balance: tile %d ring_clk pin at %.1f ps (target %.1f), %d delay buffers" $pair \
-    [mean_arrival $pins] $ring_target $added]
+  dict set pin_stages $pair [list $stage $pins]
+}
+set pin_target [tcl::mathfunc::max {*}[lmap {pair entry} $pin_stages {mean_arrival [lindex $entry 1]}]]
+dict for {pair entry} $pin_stages {
+  lassign $entry stage pins
+  set before [mean_arrival $pins]
+  set added [add_delay $stage $pins $pin_target]
+  puts [format "balance: tile %d ring_clk pin from %.1f to %.1f ps (target %.1f), %d delay buffers" $pair \
+    $before [mean_arrival $pins] $pin_target $added]
+}
+set ring_target [expr {$pin_target + $::env(TILE_RING_INSERTION_PS)}]
+foreach tap {clock_ring_gates clock_ring_flops} {
+  set sinks [clock_sinks [$block findNet $tap]]
+  set before [mean_arrival $sinks]
+  set added [add_delay [$block findInst $tap] $sinks $ring_target]
+  puts [format "balance: %s from %.1f to %.1f ps (target %.1f), %d delay buffers" $tap $before \
+    [mean_arrival $sinks] $ring_target $added]
 }
 
 # The trunk, the H-tree, the taps and their delay buffers are held from here

@@ -231,9 +231,21 @@ foreach {kind offset} {gates 0.27 flops 0.54} {
   [$ring_tap findITerm Y] connect $ring_tap_net
   lappend ring_taps [$ring_tap_net getName]
 }
+# The ring reset copies sit under their tiles, so each hangs on the buffer
+# under its tile's ring_clk pin. On the taps at the corner they were the
+# far sinks for which the tree builder cloned the tap, and the clones got
+# no tree (846 ps on one unbuffered net).
+set reset_copies {}
 foreach iterm $ring_sinks {
+  if {[regexp {^ring_reset\.reset_n_copies\\?\[(\d)\\?\]} [[$iterm getInst] getName] -> pair] && $pair < 8} {
+    dict set reset_copies $pair $iterm
+    continue
+  }
   set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
   $iterm connect [$block findNet clock_ring_$kind]
+}
+if {[dict size $reset_copies] != 8} {
+  error "clock: [dict size $reset_copies] ring reset copies of the tiles found, 8 expected"
 }
 set driven $ring_root_net
 for {set row 0} {$row < 4} {incr row} {
@@ -250,6 +262,7 @@ for {set row 0} {$row < 4} {incr row} {
     set pin_net [tree_net clock_ring_pin_$pair]
     [$last findITerm Y] connect $pin_net
     $iterm connect $pin_net
+    [dict get $reset_copies $pair] connect $pin_net
   }
 }
 puts [format "clock: ring root at (%.2f, %.2f) um, %d sinks of the top on its taps" $mux_x $mux_y \

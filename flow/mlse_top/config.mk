@@ -37,7 +37,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# The top's cells fill a few percent of the core, but those beside a tile
+# have no M2 to M6 to the east. Packed to 66% in the west strip, they left
+# 4,900 of the router's 5,200 markers there (runs/top_first_route.rst), so
+# the density is low and every cell is padded.
+export PLACE_DENSITY = 0.35
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
+# the placement optimizer ignores the padding (DPL-0011 on five cells)
+export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/mlse_top/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/mlse_top/regions.tcl
 # repair buffers that land over a tile move up to half a tile (73.44 um) to a channel
@@ -49,10 +57,9 @@ export PRE_CTS_TCL = flow/mlse_top/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/mlse_top/balance.tcl
 export TOP_FLOW_SDC = flow/mlse_top/flow.sdc
-# the tile view's pin-to-flop insertion at the slow corner at its middle:
-# 201 to 246 ps on clk, 84 to 91 ps on ring_clk
-export TILE_CLOCK_INSERTION_PS = 223
-export TILE_RING_INSERTION_PS = 87
+# the middle of the tile view's pin-to-flop insertion at the slow corner
+export TILE_CLOCK_INSERTION_PS = $(shell awk -v pin=clk -f flow/mlse_top/tile_insertion.awk $(TILE_VIEWS)/mlse_tile.slow.lib)
+export TILE_RING_INSERTION_PS = $(shell awk -v pin=ring_clk -f flow/mlse_top/tile_insertion.awk $(TILE_VIEWS)/mlse_tile.slow.lib)
 export HOLD_SLACK_MARGIN = 15
 
 # routing

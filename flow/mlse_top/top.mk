@@ -111,10 +111,17 @@ top-final-picture: $(call stamps,mlse_top)/final.done
 	PICTURE_DATABASE=build/mlse_top/results/6_final.odb PICTURE_FILE=$(CURDIR)/build/mlse_top/reports/final.png \
 	  QT_QPA_PLATFORM=offscreen $(top_pinning) openroad -no_init -no_splash -gui flow/mlse_top/picture.tcl
 
-# signoff/mlse_top.toml's power.sources, from the floorplan's M9 straps
+# signoff/mlse_top.toml's power.sources, from the floorplan's M9 straps; the
+# lists at the end of the file are replaced
 top-bump-sources: $(call stamps,mlse_top)/floorplan.done
+	mkdir -p build/top_flow
 	SOURCES_DATABASE=build/mlse_top/results/2_floorplan.odb \
-	  $(top_pinning) openroad -no_init -exit -no_splash -threads 1 flow/mlse_top/bump_sources.tcl
+	  $(top_pinning) openroad -no_init -exit -no_splash -threads 1 flow/mlse_top/bump_sources.tcl \
+	  > build/top_flow/bump_sources.log
+	sed -n '/^sources\.VDD = \[/,$$p' build/top_flow/bump_sources.log > build/top_flow/bump_sources.toml
+	grep -q '^sources\.VSS = \[' build/top_flow/bump_sources.toml
+	sed '/^sources\.VDD = \[/,$$d' signoff/mlse_top.toml | cat - build/top_flow/bump_sources.toml > build/top_flow/mlse_top.toml
+	mv build/top_flow/mlse_top.toml signoff/mlse_top.toml
 
 top-early: $(call stamps,mlse_top)/place.done
 	$(top_pinning) signoff run signoff/mlse_top.toml -D tile_views=$(top_views) \

@@ -1,5 +1,7 @@
-// included inside a bench module that declares ring_clk, ring_in, ring_out
-// and RING_STOPS (the number of stops between ring_in and ring_out)
+// included inside a bench module that declares the DUT's pins, RING_STOPS
+// (the stops between ring_in and ring_out), MAX_LINES, STIM_WIDTH,
+// EXPECT_WIDTH and LATENCY, and the tasks load_case, drive_line, check_idle,
+// check_outputs and run_script
 
   int errors;
   int unsigned ring_cycle;
@@ -12,6 +14,45 @@
   logic [27:0] batch_expected [$];
   logic [27:0] batch_mask [$];
   string batch_label [$];
+
+  // case files
+  localparam logic [15:0] CONTROL_DEFAULT = 16'h1001;
+  localparam int RING_RESET_BIT = STIM_WIDTH - 1;
+  localparam int CORE_RESET_BIT = STIM_WIDTH - 2;
+  localparam int VALID_BIT = STIM_WIDTH - 3;
+
+  string test_name;
+  string case_dir;
+  logic [STIM_WIDTH-1:0] stim [MAX_LINES];
+  logic [EXPECT_WIDTH-1:0] expected [MAX_LINES];
+  logic [31:0] info [8];
+  int stim_lines;
+  int expected_lines;
+  logic [15:0] control_value;
+
+  // stimulus and outputs
+  real period_ns;
+  logic [STIM_WIDTH-1:0] setup_line;
+  logic [STIM_WIDTH-1:0] tail_line;
+  logic [STIM_WIDTH-1:0] line;
+  bit stream_request;
+  bit streaming;
+  int unsigned stream_alignment;
+  int unsigned clk_falls;
+  realtime stream_start;
+  bit setup_watch;
+  bit track_latency;
+  int cycle;
+  int end_cycle;
+  bit ring_reset_level;
+  bit ring_reset_low_seen;
+
+  int next_expected;
+  int first_llr;
+  int last_llr;
+  int llr_count;
+  int sample_cycles [$];
+  int latency_max;
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -261,4 +302,257 @@
 
     @(posedge ring_rst_n);
     caught = 1'b1;
+  endtask
+
+  // clk period from +period_ns, else the functional clock
+  function automatic real functional_period();
+    real period;
+    period = 1.176;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  // info.hex, stim.hex and expect.hex, with the bits that every line holds at 0
+  task automatic load_lines(input logic [STIM_WIDTH-1:0] stim_unused,
+                            input logic [EXPECT_WIDTH-1:0] expect_unused);
+    for (int i = 0; i < MAX_LINES; i++) begin
+      stim[i] = '1;
+      expected[i] = '1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      info[i] = '1;
+    end
+
+    $readmemh({case_dir, "/info.hex"}, info);
+    stim_lines = int'(info[0]);
+    expected_lines = int'(info[1]);
+    if (info[0] == '1 || info[1] == '1 || info[3] == '1 || info[5] == '1) begin
+      fail($sformatf("%s/info.hex is missing or short", case_dir));
+      return;
+    end
+    if (stim_lines < 1 || stim_lines > MAX_LINES || expected_lines > MAX_LINES) begin
+      fail($sformatf("%s: %0d stimulus and %0d expected lines do not fit the bench's %0d",
+                     case_dir, stim_lines, expected_lines, MAX_LINES));
+      return;
+    end
+
+    $readmemh({case_dir, "/stim.hex"}, stim);
+    if ((stim[stim_lines - 1] & stim_unused) != '0 || (stim_lines < MAX_LINES && stim[stim_lines] != '1)) begin
+      fail($sformatf("%s/stim.hex does not hold the %0d lines that info.hex gives", case_dir, stim_lines));
+    end
+
+    $readmemh({case_dir, "/expect.hex"}, expected);
+    if ((expected_lines > 0 && (expected[expected_lines - 1] & expect_unused) != '0)
+        || (expected_lines < MAX_LINES && expected[expected_lines] != '1)) begin
+      fail($sformatf("%s/expect.hex does not hold the %0d lines that info.hex gives", case_dir, expected_lines));
+    end
+
+    if (int'(info[3]) != WINDOW_DEPTH) begin
+      fail($sformatf("%s was generated for a window depth of %0d, mlse_pkg::WINDOW_DEPTH is %0d",
+                     case_dir, info[3], WINDOW_DEPTH));
+    end
+
+    control_value = info[2][15:0];
+  endtask
+
+  // reset episodes in the stimulus, as pairs of first-low and first-high lines
+  task automatic find_episodes(input int bit_index, ref int falls [$], ref int rises [$]);
+    bit level;
+    level = 1'b1;
+    for (int k = 0; k < stim_lines; k++) begin
+      if (level && !stim[k][bit_index]) begin
+        falls.push_back(k);
+      end
+      if (!level && stim[k][bit_index]) begin
+        rises.push_back(k);
+      end
+      level = stim[k][bit_index];
+    end
+    if (!level) begin
+      rises.push_back(stim_lines);
+    end
+  endtask
+
+  // ring resets of the stimulus, which send the default CONTROL again
+  task automatic find_ring_resets(ref int falls [$], ref int rises [$]);
+    if (control_value != CONTROL_DEFAULT) begin
+      fail("ring reset case does not use the default CONTROL");
+    end
+    find_episodes(RING_RESET_BIT, falls, rises);
+    if (falls.size() == 0) begin
+      fail("stimulus holds no ring reset");
+    end
+  endtask
+
+  // core inputs, one stimulus line per cycle, from the first falling clk edge
+  // after stream_request whose count is a multiple of stream_alignment
+  always @(negedge clk) begin
+    clk_falls = clk_falls + 1;
+    if (stream_request && !streaming && clk_falls % stream_alignment == 0) begin
+      streaming = 1'b1;
+      stream_start = $realtime;
+    end
+
+    if (streaming) begin
+      cycle = cycle + 1;
+      check_outputs(cycle);
+      line = (cycle < stim_lines) ? stim[cycle] : tail_line;
+      if (cycle < stim_lines && line[VALID_BIT]) begin
+        sample_cycles.push_back(cycle);
+      end
+    end else begin
+      if (setup_watch) begin
+        check_idle(cycle);
+      end
+      line = setup_line;
+    end
+    drive_line();
+
+    ring_reset_level = line[RING_RESET_BIT];
+    if (!line[RING_RESET_BIT]) begin
+      ring_reset_low_seen = 1'b1;
+    end
+  end
+
+  // a ring reset of any length reaches the pin for at least one ring cycle
+  always @(negedge ring_clk) begin
+    ring_rst_n = ring_reset_level && !ring_reset_low_seen;
+    ring_reset_low_seen = 1'b0;
+  end
+
+  // throughput and latency, once for every expected line that leaves
+  task automatic count_output(input int k);
+    int latency;
+
+    next_expected = next_expected + 1;
+    if (llr_count == 0) begin
+      first_llr = k;
+    end
+    last_llr = k;
+    llr_count = llr_count + 1;
+
+    if (track_latency) begin
+      if (sample_cycles.size() == 0) begin
+        fail($sformatf("cycle %0d: valid LLRs with no sample left to answer", k));
+      end else begin
+        latency = k - sample_cycles.pop_front();
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency != LATENCY) begin
+          fail($sformatf("cycle %0d: symbol %0d left after %0d cycles, not WINDOW_DEPTH + %0d = %0d",
+                         k, llr_count - 1, latency, LATENCY - WINDOW_DEPTH, LATENCY));
+        end
+      end
+    end
+  endtask
+
+  // both resets for ten ring cycles, then released
+  task automatic release_resets();
+    setup_line = '0;
+    repeat (10) @(negedge ring_clk);
+    setup_watch = 1'b1;
+    ring_watch = 1'b1;
+
+    setup_line[RING_RESET_BIT] = 1'b1;
+    setup_line[CORE_RESET_BIT] = 1'b1;
+    @(posedge ring_rst_n);
+  endtask
+
+  // ring actions of the run, alongside the stimulus
+  bit script_done;
+
+  initial begin
+    script_done = 1'b0;
+    wait (streaming);
+    run_script();
+    script_done = 1'b1;
+  end
+
+  // watchdog
+  real watchdog_ns;
+
+  initial begin
+    watchdog_ns = 0.0;
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    $display("ERROR: watchdog expired after %0.0f ns, in cycle %0d", watchdog_ns, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic end_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // the case of +test=NAME under tests/cases/LEVEL, and the length of its run
+  task automatic open_case(input string level, input real watchdog_base_ns);
+    int last_expected_cycle;
+
+    errors = 0;
+    ring_cycle = 0;
+    ring_last_put = 0;
+    ring_watch = 1'b0;
+    stream_request = 1'b0;
+    streaming = 1'b0;
+    stream_alignment = 1;
+    clk_falls = 0;
+    stream_start = 0.0;
+    setup_watch = 1'b0;
+    track_latency = 1'b0;
+    cycle = -1;
+    next_expected = 0;
+    first_llr = 0;
+    last_llr = 0;
+    llr_count = 0;
+    latency_max = 0;
+    ring_reset_level = 1'b0;
+    ring_reset_low_seen = 1'b1;
+    setup_line = '0;
+    line = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      end_bench();
+      return;
+    end
+    case_dir = {"tests/cases/", level, "/", test_name};
+    load_case();
+    if (errors != 0) begin
+      end_bench();
+      return;
+    end
+
+    tail_line = '0;
+    tail_line[RING_RESET_BIT:CORE_RESET_BIT] = stim[stim_lines - 1][RING_RESET_BIT:CORE_RESET_BIT];
+    last_expected_cycle = (expected_lines > 0) ? int'(expected[expected_lines - 1][EXPECT_WIDTH-1 -: 32]) : 0;
+    end_cycle = ((stim_lines > last_expected_cycle + 1) ? stim_lines : last_expected_cycle + 1) + LATENCY + 16;
+    watchdog_ns = watchdog_base_ns + 2.0 * end_cycle * period_ns;
+  endtask
+
+  // after the last cycle: lines and samples left over, the workload's figures and the verdict
+  task automatic end_run(input int pairs);
+    if (next_expected < expected_lines) begin
+      fail($sformatf("%0d of %0d expected lines never left", expected_lines - next_expected, expected_lines));
+    end
+    if (track_latency && sample_cycles.size() != 0) begin
+      fail($sformatf("%0d accepted samples gave no LLR", sample_cycles.size()));
+    end
+
+    if (test_name == "workload") begin
+      if (llr_count == 0) begin
+        fail("workload delivered no symbol");
+      end else begin
+        $display("FIGURE sym_per_kcycle %0d", (llr_count * pairs * 1000) / (last_llr - first_llr + 1));
+      end
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE window_depth %0d", WINDOW_DEPTH);
+    end
+    end_bench();
   endtask

@@ -4,8 +4,9 @@ module mlse_tile_tb;
 
   localparam int RING_STOPS = 1;
   localparam int MAX_LINES = 32768;
+  localparam int STIM_WIDTH = 96;
+  localparam int EXPECT_WIDTH = 64;
   localparam int LATENCY = WINDOW_DEPTH + 9;
-  localparam logic [15:0] CONTROL_DEFAULT = 16'h1001;
 
   logic clk;
   logic ring_clk;
@@ -25,35 +26,14 @@ module mlse_tile_tb;
   logic [4:0] scan_in;
   logic [4:0] scan_out;
 
-  mlse_tile dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .smp_vld    (smp_vld),
-    .smp_i      (smp_i),
-    .smp_q      (smp_q),
-    .coef_ld    (coef_ld),
-    .coef       (coef),
-    .llr_vld    (llr_vld),
-    .llrw       (llrw),
-    .llri       (llri),
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_rst_n),
-    .ring_in    (ring_in),
-    .ring_out   (ring_out),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  mlse_tile dut (.*);
 
   `include "mlse_bench_common.svh"
 
   // clocks at fixed phases
-  real period_ns;
-
   initial begin
     clk = 1'b0;
-    period_ns = 1.176;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ns = functional_period();
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -63,117 +43,36 @@ module mlse_tile_tb;
   end
 
   // case files
-  string test_name;
-  string case_dir;
-  logic [95:0] stim [MAX_LINES];
-  logic [63:0] expected [MAX_LINES];
-  logic [31:0] info [8];
-  int stim_lines;
-  int expected_lines;
-  logic [15:0] control_value;
   logic [15:0] status_value;
 
   task automatic load_case();
-    for (int i = 0; i < MAX_LINES; i++) begin
-      stim[i] = '1;
-      expected[i] = '1;
-    end
-    for (int i = 0; i < 8; i++) begin
-      info[i] = '1;
-    end
-
-    $readmemh({case_dir, "/info.hex"}, info);
-    stim_lines = int'(info[0]);
-    expected_lines = int'(info[1]);
-    if (info[0] == '1 || info[1] == '1 || info[3] == '1) begin
-      fail($sformatf("%s/info.hex is missing or short", case_dir));
-      return;
-    end
-    if (stim_lines < 1 || stim_lines > MAX_LINES || expected_lines > MAX_LINES) begin
-      fail($sformatf("%s: %0d stimulus and %0d expected lines do not fit the bench's %0d",
-                     case_dir, stim_lines, expected_lines, MAX_LINES));
-      return;
-    end
-
-    $readmemh({case_dir, "/stim.hex"}, stim);
-    if (stim[stim_lines - 1][91:88] != 4'h0 || (stim_lines < MAX_LINES && stim[stim_lines] != '1)) begin
-      fail($sformatf("%s/stim.hex does not hold the %0d lines that info.hex gives", case_dir, stim_lines));
-    end
-
-    $readmemh({case_dir, "/expect.hex"}, expected);
-    if ((expected_lines > 0 && expected[expected_lines - 1][31:30] != 2'b00)
-        || (expected_lines < MAX_LINES && expected[expected_lines] != '1)) begin
-      fail($sformatf("%s/expect.hex does not hold the %0d lines that info.hex gives", case_dir, expected_lines));
-    end
-
-    if (int'(info[3]) != WINDOW_DEPTH) begin
-      fail($sformatf("%s was generated for a window depth of %0d, mlse_pkg::WINDOW_DEPTH is %0d",
-                     case_dir, info[3], WINDOW_DEPTH));
-    end
-
-    control_value = info[2][15:0];
+    // stimulus bits 91:88 and expected bits 31:30 are 0 in every line
+    load_lines(96'hf << 88, 64'h3 << 30);
     status_value = {control_value[15:8], 6'b0, control_value[0], 1'b1};
   endtask
 
-  // core inputs, one stimulus line per cycle
-  logic [95:0] setup_line;
-  logic [95:0] tail_line;
-  logic [95:0] line;
-  bit streaming;
-  bit setup_watch;
-  bit track_latency;
-  int cycle;
-  int end_cycle;
-  bit ring_reset_level;
-  bit ring_reset_low_seen;
-
-  int next_expected;
+  // core inputs and outputs
   bit output_seen;
   logic [29:0] output_held;
-  int first_llr;
-  int last_llr;
-  int llr_count;
-  int sample_cycles [$];
-  int latency_max;
 
-  always @(negedge clk) begin
-    if (streaming) begin
-      cycle = cycle + 1;
-      check_outputs(cycle);
-      line = (cycle < stim_lines) ? stim[cycle] : tail_line;
-      if (cycle < stim_lines && line[93]) begin
-        sample_cycles.push_back(cycle);
-      end
-    end else begin
-      if (setup_watch && llr_vld) begin
-        fail("llr_vld raised before the first sample");
-      end
-      line = setup_line;
-    end
-
-    rst_n = line[94];
-    smp_vld = line[93];
+  task automatic drive_line();
+    rst_n = line[CORE_RESET_BIT];
+    smp_vld = line[VALID_BIT];
     coef_ld = line[92];
     smp_i = line[87:80];
     smp_q = line[79:72];
     coef = line[55:0];
+  endtask
 
-    ring_reset_level = line[95];
-    if (!line[95]) begin
-      ring_reset_low_seen = 1'b1;
+  task automatic check_idle(input int k);
+    if (llr_vld) begin
+      fail("llr_vld raised before the first sample");
     end
-  end
-
-  // a ring reset of any length reaches the pin for at least one ring cycle
-  always @(negedge ring_clk) begin
-    ring_rst_n = ring_reset_level && !ring_reset_low_seen;
-    ring_reset_low_seen = 1'b0;
-  end
+  endtask
 
   task automatic check_outputs(input int k);
     logic [29:0] value;
     logic [63:0] entry;
-    int latency;
 
     value = {llri, llrw};
     if (llr_vld) begin
@@ -187,29 +86,7 @@ module mlse_tile_tb;
                          next_expected, k, llri, llrw, entry[63:32], entry[29:12], entry[11:0]));
         end
       end
-      next_expected = next_expected + 1;
-
-      if (llr_count == 0) begin
-        first_llr = k;
-      end
-      last_llr = k;
-      llr_count = llr_count + 1;
-
-      if (track_latency) begin
-        if (sample_cycles.size() == 0) begin
-          fail($sformatf("cycle %0d: llr_vld with no sample left to answer", k));
-        end else begin
-          latency = k - sample_cycles.pop_front();
-          if (latency > latency_max) begin
-            latency_max = latency;
-          end
-          if (latency != LATENCY) begin
-            fail($sformatf("cycle %0d: symbol %0d left after %0d cycles, not WINDOW_DEPTH + 9 = %0d",
-                           k, llr_count - 1, latency, LATENCY));
-          end
-        end
-      end
-
+      count_output(k);
       output_held = value;
       output_seen = 1'b1;
     end else if (output_seen && value != output_held) begin
@@ -230,19 +107,22 @@ module mlse_tile_tb;
     fail($sformatf("CONTROL write of %h refused 16 times in a row", value));
   endtask
 
+  // a CONTROL write that the stop must accept, read back
+  task automatic control_write_idle(input string label, input logic [15:0] value);
+    bit ack;
+    ring_write(0, 0, value, ack);
+    if (!ack) begin
+      fail($sformatf("%s: CONTROL write refused with the transfer idle", label));
+    end
+    batch_read(label, 0, 0, value);
+    batch_run();
+  endtask
+
   task automatic setup();
     logic [27:0] word;
     int taken;
 
-    // both resets for ten ring cycles
-    setup_line = '0;
-    repeat (10) @(negedge ring_clk);
-    setup_watch = 1'b1;
-    ring_watch = 1'b1;
-
-    setup_line[95] = 1'b1;
-    setup_line[94] = 1'b1;
-    @(posedge ring_rst_n);
+    release_resets();
 
     // first ring cycles after both resets
     word = ring_word(1'b0, 0, 0, 16'h0000);
@@ -269,27 +149,8 @@ module mlse_tile_tb;
     ring_wait(40);
   endtask
 
-  // reset episodes in the stimulus, as pairs of first-low and first-high lines
-  task automatic find_episodes(input int bit_index, ref int falls [$], ref int rises [$]);
-    bit level;
-    level = 1'b1;
-    for (int k = 0; k < stim_lines; k++) begin
-      if (level && !stim[k][bit_index]) begin
-        falls.push_back(k);
-      end
-      if (!level && stim[k][bit_index]) begin
-        rises.push_back(k);
-      end
-      level = stim[k][bit_index];
-    end
-    if (!level) begin
-      rises.push_back(stim_lines);
-    end
-  endtask
-
   task automatic script_registers();
     logic [27:0] word;
-    bit ack;
 
     if (control_value == CONTROL_DEFAULT) begin
       $display("note: registers run uses the default CONTROL");
@@ -321,12 +182,7 @@ module mlse_tile_tb;
     batch_run();
 
     ring_wait(40);
-    ring_write(0, 0, control_value, ack);
-    if (!ack) begin
-      fail("CONTROL write refused with the transfer idle");
-    end
-    batch_read("CONTROL", 0, 0, control_value);
-    batch_run();
+    control_write_idle("CONTROL", control_value);
     ring_wait(40);
     batch_read("STATUS", 0, 1, status_value);
     batch_run();
@@ -337,7 +193,7 @@ module mlse_tile_tb;
     int rises [$];
     int taken;
 
-    find_episodes(94, falls, rises);
+    find_episodes(CORE_RESET_BIT, falls, rises);
     if (falls.size() == 0) begin
       fail("core_reset stimulus holds no core reset");
     end
@@ -376,13 +232,7 @@ module mlse_tile_tb;
     bit ack;
     bit caught;
 
-    if (control_value != CONTROL_DEFAULT) begin
-      fail("ring_reset case does not use the default CONTROL");
-    end
-    find_episodes(95, falls, rises);
-    if (falls.size() == 0) begin
-      fail("ring_reset stimulus holds no ring reset");
-    end
+    find_ring_resets(falls, rises);
 
     foreach (falls[i]) begin
       await_ring_reset(falls[i], rises[i], 2, caught);
@@ -401,12 +251,7 @@ module mlse_tile_tb;
         $display("ring reset ending in cycle %0d: STATUS renewed within %0d ring cycles", rises[i], taken);
 
         ring_wait(8);
-        ring_write(0, 0, CONTROL_DEFAULT, ack);
-        if (!ack) begin
-          fail("CONTROL write refused after the default control was delivered");
-        end
-        batch_read("CONTROL after a ring reset", 0, 0, CONTROL_DEFAULT);
-        batch_run();
+        control_write_idle("CONTROL after a ring reset", CONTROL_DEFAULT);
       end
     end
   endtask
@@ -420,51 +265,9 @@ module mlse_tile_tb;
     endcase
   endtask
 
-  // ring actions of the run, alongside the stimulus
-  bit script_done;
-
   initial begin
-    script_done = 1'b0;
-    wait (streaming);
-    run_script();
-    script_done = 1'b1;
-  end
-
-  // watchdog
-  real watchdog_ns;
-
-  initial begin
-    watchdog_ns = 0.0;
-    wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
-    $display("ERROR: watchdog expired after %0.0f ns, in cycle %0d", watchdog_ns, cycle);
-    $display("BENCH FAIL");
-    $finish;
-  end
-
-  initial begin
-    int last_expected_cycle;
-
-    errors = 0;
-    ring_cycle = 0;
-    ring_last_put = 0;
-    ring_watch = 1'b0;
-    streaming = 1'b0;
-    setup_watch = 1'b0;
-    track_latency = 1'b0;
-    cycle = -1;
-    next_expected = 0;
     output_seen = 1'b0;
     output_held = '0;
-    first_llr = 0;
-    last_llr = 0;
-    llr_count = 0;
-    latency_max = 0;
-    ring_reset_level = 1'b0;
-    ring_reset_low_seen = 1'b1;
-    setup_line = '0;
-    line = '0;
-
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     smp_vld = 1'b0;
@@ -476,56 +279,16 @@ module mlse_tile_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("ERROR: no +test=NAME given");
-      $display("BENCH FAIL");
-      $finish;
-    end
-    case_dir = {"tests/cases/tile/", test_name};
-    load_case();
-    if (errors != 0) begin
-      $display("BENCH FAIL");
-      $finish;
-    end
-
-    tail_line = '0;
-    tail_line[95:94] = stim[stim_lines - 1][95:94];
-    last_expected_cycle = (expected_lines > 0) ? int'(expected[expected_lines - 1][63:32]) : 0;
-    end_cycle = ((stim_lines > last_expected_cycle + 1) ? stim_lines : last_expected_cycle + 1) + LATENCY + 16;
-    watchdog_ns = 100000.0 + 2.0 * end_cycle * period_ns;
-
+    open_case("tile", 100000.0);
     setup();
 
     track_latency = test_name != "core_reset" && test_name != "disabled";
-    streaming = 1'b1;
+    stream_request = 1'b1;
     wait (cycle >= end_cycle && script_done);
-
-    if (next_expected < expected_lines) begin
-      fail($sformatf("%0d of %0d expected symbols never left", expected_lines - next_expected, expected_lines));
-    end
-    if (track_latency && sample_cycles.size() != 0) begin
-      fail($sformatf("%0d accepted samples gave no LLR", sample_cycles.size()));
-    end
 
     $display("run %s: %0d cycles, %0d symbols checked, latency %0d cycles", test_name, cycle + 1,
              llr_count, latency_max);
-    if (test_name == "workload") begin
-      if (llr_count == 0) begin
-        fail("workload delivered no symbol");
-      end else begin
-        $display("FIGURE sym_per_kcycle %0d", (llr_count * 1000) / (last_llr - first_llr + 1));
-      end
-      $display("FIGURE latency_cycles %0d", latency_max);
-      $display("FIGURE window_depth %0d", WINDOW_DEPTH);
-    end
-
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors", errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
+    end_run(1);
   end
 
 endmodule

@@ -4,10 +4,11 @@ module mlse_top_tb;
 
   localparam int RING_STOPS = 9;
   localparam int MAX_LINES = 40960;
+  localparam int STIM_WIDTH = 256;
+  localparam int EXPECT_WIDTH = 320;
   localparam int MAX_COMMITS = 128;
   localparam int ALT_FILES = 32;
   localparam int LATENCY = WINDOW_DEPTH + 13;
-  localparam logic [15:0] CONTROL_DEFAULT = 16'h1001;
   localparam int ADDRESS_COMMIT = 28;
   localparam int ADDRESS_STATUS = 29;
   localparam int COMMIT_LIMIT = 24;
@@ -33,38 +34,14 @@ module mlse_top_tb;
   logic [42:0] scan_in;
   logic [42:0] scan_out;
 
-  mlse_top dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .smp_vld    (smp_vld),
-    .smp_i      (smp_i),
-    .smp_q      (smp_q),
-    .llrw_vld   (llrw_vld),
-    .llrw       (llrw),
-    .llri_vld   (llri_vld),
-    .llri       (llri),
-    .ring_clk   (ring_clk_port),
-    .ring_rst_n (ring_rst_n),
-    .ring_in    (ring_in),
-    .ring_out   (ring_out),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  mlse_top dut (.ring_clk(ring_clk_port), .*);
 
   `include "mlse_bench_common.svh"
 
-  // clocks at fixed phases
-  real period_ns;
-
+  // clocks at fixed phases, clk at the 10 ns of shift mode in the test_mode run
   initial begin
     clk = 1'b0;
-    period_ns = 1.176;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    if ($test$plusargs("test=test_mode")) begin
-      period_ns = 10.0;
-    end
+    period_ns = $test$plusargs("test=test_mode") ? 10.0 : functional_period();
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -79,16 +56,8 @@ module mlse_top_tb;
   assign ring_clk_port = test_mode ? 1'b0 : ring_oscillator;
 
   // case files
-  string test_name;
-  string case_dir;
-  logic [255:0] stim [MAX_LINES];
-  logic [319:0] expected [MAX_LINES];
   logic [63:0] coef_set [8];
   logic [63:0] coef_new [8];
-  logic [31:0] info [8];
-  int stim_lines;
-  int expected_lines;
-  logic [15:0] control_value;
   logic [7:0] enable_mask;
   int commit_pair;
   int commit_cycle;
@@ -114,51 +83,21 @@ module mlse_top_tb;
   task automatic load_case();
     string name;
 
-    for (int i = 0; i < MAX_LINES; i++) begin
-      stim[i] = '1;
-      expected[i] = '1;
+    // stimulus bits 252:128 and expected bits 287:240 are 0 in every line
+    load_lines({3'b000, {125{1'b1}}, 128'h0}, {32'h0, 48'hffff_ffff_ffff, 240'h0});
+    if (errors != 0) begin
+      return;
     end
+
     for (int i = 0; i < 8; i++) begin
-      info[i] = '1;
       coef_set[i] = '1;
       coef_new[i] = '1;
     end
-
-    $readmemh({case_dir, "/info.hex"}, info);
-    stim_lines = int'(info[0]);
-    expected_lines = int'(info[1]);
-    if (info[0] == '1 || info[1] == '1 || info[3] == '1 || info[5] == '1) begin
-      fail($sformatf("%s/info.hex is missing or short", case_dir));
-      return;
-    end
-    if (stim_lines < 1 || stim_lines > MAX_LINES || expected_lines > MAX_LINES) begin
-      fail($sformatf("%s: %0d stimulus and %0d expected lines do not fit the bench's %0d",
-                     case_dir, stim_lines, expected_lines, MAX_LINES));
-      return;
-    end
-
-    $readmemh({case_dir, "/stim.hex"}, stim);
-    if (stim[stim_lines - 1][252:128] != '0 || (stim_lines < MAX_LINES && stim[stim_lines] != '1)) begin
-      fail($sformatf("%s/stim.hex does not hold the %0d lines that info.hex gives", case_dir, stim_lines));
-    end
-
-    $readmemh({case_dir, "/expect.hex"}, expected);
-    if ((expected_lines > 0 && expected[expected_lines - 1][287:240] != '0)
-        || (expected_lines < MAX_LINES && expected[expected_lines] != '1)) begin
-      fail($sformatf("%s/expect.hex does not hold the %0d lines that info.hex gives", case_dir, expected_lines));
-    end
-
     $readmemh({case_dir, "/coef.hex"}, coef_set);
     if (coef_set[7][63:56] != 8'h00) begin
       fail($sformatf("%s/coef.hex does not hold eight sets", case_dir));
     end
 
-    if (int'(info[3]) != WINDOW_DEPTH) begin
-      fail($sformatf("%s was generated for a window depth of %0d, mlse_pkg::WINDOW_DEPTH is %0d",
-                     case_dir, info[3], WINDOW_DEPTH));
-    end
-
-    control_value = info[2][15:0];
     enable_mask = info[4][7:0];
     commit_pair = (info[6] == 32'hffffffff) ? -1 : int'(info[6]);
     commit_cycle = int'(info[7]);
@@ -220,69 +159,15 @@ module mlse_top_tb;
     return {control_value[15:8], 6'b0, control_value[0] & enable_mask[pair], 1'b1};
   endfunction
 
-  // core inputs, one stimulus line per cycle
-  logic [255:0] setup_line;
-  logic [255:0] tail_line;
-  logic [255:0] line;
-  bit stream_request;
-  bit streaming;
-  bit setup_watch;
-  bit track_latency;
-  int cycle;
-  int end_cycle;
-  int unsigned clk_falls;
-  realtime stream_start;
-  bit ring_reset_level;
-  bit ring_reset_low_seen;
-
-  int next_expected;
-  int first_llr;
-  int last_llr;
-  int llr_count;
-  int sample_cycles [$];
-  int latency_max;
+  // core inputs and outputs
   logic [63:0] pair_stream [$];
 
-  // with a commit list, line 0 goes out on a falling clk edge at a multiple
-  // of 1,470 ns, where ring_clk also falls, so that every ring_clk edge lands
-  // in a known core cycle
-  always @(negedge clk) begin
-    clk_falls = clk_falls + 1;
-    if (stream_request && !streaming && (commit_count == 0 || clk_falls % CLOCK_ALIGNMENT == 0)) begin
-      streaming = 1'b1;
-      stream_start = $realtime;
-    end
-
-    if (streaming) begin
-      cycle = cycle + 1;
-      check_outputs(cycle);
-      line = (cycle < stim_lines) ? stim[cycle] : tail_line;
-      if (cycle < stim_lines && line[253]) begin
-        sample_cycles.push_back(cycle);
-      end
-    end else begin
-      if (setup_watch) begin
-        check_idle(cycle);
-      end
-      line = setup_line;
-    end
-
-    rst_n = line[254];
-    smp_vld = line[253];
+  task automatic drive_line();
+    rst_n = line[CORE_RESET_BIT];
+    smp_vld = line[VALID_BIT];
     smp_i = line[127:64];
     smp_q = line[63:0];
-
-    ring_reset_level = line[255];
-    if (!line[255]) begin
-      ring_reset_low_seen = 1'b1;
-    end
-  end
-
-  // a ring reset of any length reaches the pin for at least one ring cycle
-  always @(negedge ring_clk) begin
-    ring_rst_n = ring_reset_level && !ring_reset_low_seen;
-    ring_reset_low_seen = 1'b0;
-  end
+  endtask
 
   task automatic check_idle(input int k);
     if (llrw_vld || llri_vld) begin
@@ -296,7 +181,6 @@ module mlse_top_tb;
   task automatic check_outputs(input int k);
     logic [239:0] value;
     logic [319:0] entry;
-    int latency;
 
     if (llrw_vld != llri_vld) begin
       fail($sformatf("cycle %0d: llrw_vld %0d and llri_vld %0d differ", k, llrw_vld, llri_vld));
@@ -331,28 +215,7 @@ module mlse_top_tb;
         end
       end
     end
-    next_expected = next_expected + 1;
-
-    if (llr_count == 0) begin
-      first_llr = k;
-    end
-    last_llr = k;
-    llr_count = llr_count + 1;
-
-    if (track_latency) begin
-      if (sample_cycles.size() == 0) begin
-        fail($sformatf("cycle %0d: valid LLRs with no sample left to answer", k));
-      end else begin
-        latency = k - sample_cycles.pop_front();
-        if (latency > latency_max) begin
-          latency_max = latency;
-        end
-        if (latency != LATENCY) begin
-          fail($sformatf("cycle %0d: symbol %0d left after %0d cycles, not WINDOW_DEPTH + 13 = %0d",
-                         k, llr_count - 1, latency, LATENCY));
-        end
-      end
-    end
+    count_output(k);
   endtask
 
   // register values of a bank that holds the given eight sets
@@ -459,13 +322,35 @@ module mlse_top_tb;
     end
   endtask
 
+  // COEF registers of the top's stop and CONTROL of every tile, into the batch
+  task automatic batch_coef_writes(input string suffix, input logic [15:0] values [29]);
+    for (int a = 0; a < 28; a++) begin
+      batch_write($sformatf("COEF address %0d%s", a, suffix), 0, a, values[a], 1'b1);
+    end
+  endtask
+
+  task automatic batch_coef_reads(input string suffix, input logic [15:0] values [29]);
+    for (int a = 0; a < 28; a++) begin
+      batch_read($sformatf("COEF address %0d%s", a, suffix), 0, a, values[a]);
+    end
+  endtask
+
+  task automatic batch_control_writes(input string suffix, input logic [15:0] values [8]);
+    for (int p = 0; p < 8; p++) begin
+      batch_write($sformatf("CONTROL of tile %0d%s", p, suffix), p + 1, 0, values[p], 1'b1);
+    end
+  endtask
+
+  // reserved bits read as 0
+  task automatic batch_control_reads(input string suffix, input logic [15:0] values [8]);
+    for (int p = 0; p < 8; p++) begin
+      batch_read($sformatf("CONTROL of tile %0d%s", p, suffix), p + 1, 0, values[p] & 16'hff01);
+    end
+  endtask
+
   task automatic program_control(input logic [15:0] values [8], input logic [15:0] status [8]);
-    for (int p = 0; p < 8; p++) begin
-      batch_write($sformatf("CONTROL of tile %0d", p), p + 1, 0, values[p], 1'b1);
-    end
-    for (int p = 0; p < 8; p++) begin
-      batch_read($sformatf("CONTROL of tile %0d", p), p + 1, 0, values[p] & 16'hff01);
-    end
+    batch_control_writes("", values);
+    batch_control_reads("", values);
     batch_run();
     poll_tiles("STATUS after CONTROL", status, 48);
   endtask
@@ -480,19 +365,15 @@ module mlse_top_tb;
     // distinct values in every register of every stop
     for (int a = 0; a < 28; a++) begin
       values[a] = 16'((a + 1) * 16'h0939) ^ 16'h5a5a;
-      batch_write($sformatf("COEF address %0d", a), 0, a, values[a], 1'b1);
     end
     for (int p = 0; p < 8; p++) begin
       controls[p] = {8'(8'h31 + 8'(p * 23)), 7'h7f, 1'b1};
       status[p] = {controls[p][15:8], 8'h03};
-      batch_write($sformatf("CONTROL of tile %0d", p), p + 1, 0, controls[p], 1'b1);
     end
-    for (int a = 0; a < 28; a++) begin
-      batch_read($sformatf("COEF address %0d", a), 0, a, values[a]);
-    end
-    for (int p = 0; p < 8; p++) begin
-      batch_read($sformatf("CONTROL of tile %0d", p), p + 1, 0, controls[p] & 16'hff01);
-    end
+    batch_coef_writes("", values);
+    batch_control_writes("", controls);
+    batch_coef_reads("", values);
+    batch_control_reads("", controls);
     batch_run();
     poll_tiles("STATUS with distinct controls", status, 48);
 
@@ -544,30 +425,22 @@ module mlse_top_tb;
     end
     word = 28'h37f_fedc;
     batch_add("invalid word", word, word);
-    for (int a = 0; a < 28; a++) begin
-      batch_read($sformatf("COEF address %0d after the unserved words", a), 0, a, values[a]);
-    end
-    for (int p = 0; p < 8; p++) begin
-      batch_read($sformatf("CONTROL of tile %0d after the unserved words", p), p + 1, 0,
-                 controls[p] & 16'hff01);
-    end
+    batch_coef_reads(" after the unserved words", values);
+    batch_control_reads(" after the unserved words", controls);
     batch_run();
 
     // every bit the other way, with every other tile disabled
     for (int a = 0; a < 28; a++) begin
-      batch_write($sformatf("COEF address %0d, inverted", a), 0, a, ~values[a], 1'b1);
+      values[a] = ~values[a];
     end
     for (int p = 0; p < 8; p++) begin
       controls[p] = {~controls[p][15:8], 7'h00, 1'(p % 2)};
       status[p] = {controls[p][15:8], 6'b0, controls[p][0], 1'b1};
-      batch_write($sformatf("CONTROL of tile %0d, inverted", p), p + 1, 0, controls[p], 1'b1);
     end
-    for (int a = 0; a < 28; a++) begin
-      batch_read($sformatf("COEF address %0d, inverted", a), 0, a, ~values[a]);
-    end
-    for (int p = 0; p < 8; p++) begin
-      batch_read($sformatf("CONTROL of tile %0d, inverted", p), p + 1, 0, controls[p]);
-    end
+    batch_coef_writes(", inverted", values);
+    batch_control_writes(", inverted", controls);
+    batch_coef_reads(", inverted", values);
+    batch_control_reads(", inverted", controls);
     batch_run();
     poll_tiles("STATUS with inverted controls", status, 48);
     ring_wait(16);
@@ -579,15 +452,7 @@ module mlse_top_tb;
     logic [27:0] word;
     int taken;
 
-    // both resets for ten ring cycles
-    setup_line = '0;
-    repeat (10) @(negedge ring_clk);
-    setup_watch = 1'b1;
-    ring_watch = 1'b1;
-
-    setup_line[255] = 1'b1;
-    setup_line[254] = 1'b1;
-    @(posedge ring_rst_n);
+    release_resets();
 
     // a commit in the first ring cycle after reset loads the reset bank
     word = ring_word(1'b1, 0, ADDRESS_COMMIT, 16'h0000);
@@ -622,30 +487,12 @@ module mlse_top_tb;
 
   function automatic bit has_core_reset();
     for (int k = 0; k < stim_lines; k++) begin
-      if (!stim[k][254]) begin
+      if (!stim[k][CORE_RESET_BIT]) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
-
-  // reset episodes in the stimulus, as pairs of first-low and first-high lines
-  task automatic find_episodes(input int bit_index, ref int falls [$], ref int rises [$]);
-    bit level;
-    level = 1'b1;
-    for (int k = 0; k < stim_lines; k++) begin
-      if (level && !stim[k][bit_index]) begin
-        falls.push_back(k);
-      end
-      if (!level && stim[k][bit_index]) begin
-        rises.push_back(k);
-      end
-      level = stim[k][bit_index];
-    end
-    if (!level) begin
-      rises.push_back(stim_lines);
-    end
-  endtask
 
   task automatic read_all_defaults(input string label);
     logic [15:0] status [8];
@@ -672,7 +519,7 @@ module mlse_top_tb;
     wait (cycle >= commit_cycle);
 
     if (test_name == "commit_during_reset") begin
-      if (stim[commit_cycle][254]) begin
+      if (stim[commit_cycle][CORE_RESET_BIT]) begin
         fail($sformatf("commit cycle %0d is not inside a core reset", commit_cycle));
       end
       batch_write("COMMIT during a core reset", 0, ADDRESS_COMMIT, 16'(commit_pair), 1'b1);
@@ -683,7 +530,7 @@ module mlse_top_tb;
       batch_read("COMMIT during a core reset", 0, ADDRESS_COMMIT, 16'(commit_pair));
       batch_run();
 
-      find_episodes(254, falls, rises);
+      find_episodes(CORE_RESET_BIT, falls, rises);
       reset_end = stim_lines;
       foreach (falls[i]) begin
         if (falls[i] <= commit_cycle && commit_cycle < rises[i]) begin
@@ -724,7 +571,7 @@ module mlse_top_tb;
     int taken;
     int pair;
 
-    find_episodes(254, falls, rises);
+    find_episodes(CORE_RESET_BIT, falls, rises);
     if (falls.size() == 0) begin
       fail("core_reset stimulus holds no core reset");
     end
@@ -761,13 +608,7 @@ module mlse_top_tb;
     logic [27:0] word;
     bit caught;
 
-    if (control_value != CONTROL_DEFAULT) begin
-      fail("ring reset case does not use the default CONTROL");
-    end
-    find_episodes(255, falls, rises);
-    if (falls.size() == 0) begin
-      fail("stimulus holds no ring reset");
-    end
+    find_ring_resets(falls, rises);
 
     foreach (falls[i]) begin
       await_ring_reset(falls[i], rises[i], 4, caught);
@@ -837,7 +678,7 @@ module mlse_top_tb;
     int taken;
     int last_pair;
 
-    find_episodes(254, falls, rises);
+    find_episodes(CORE_RESET_BIT, falls, rises);
     bank = coef_set;
     last_pair = 7;
 
@@ -940,52 +781,8 @@ module mlse_top_tb;
     end
   endtask
 
-  // ring actions of the run, alongside the stimulus
-  bit script_done;
-
   initial begin
-    script_done = 1'b0;
-    wait (streaming);
-    run_script();
-    script_done = 1'b1;
-  end
-
-  // watchdog
-  real watchdog_ns;
-
-  initial begin
-    watchdog_ns = 0.0;
-    wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
-    $display("ERROR: watchdog expired after %0.0f ns, in cycle %0d", watchdog_ns, cycle);
-    $display("BENCH FAIL");
-    $finish;
-  end
-
-  initial begin
-    int last_expected_cycle;
     int pairs;
-
-    errors = 0;
-    ring_cycle = 0;
-    ring_last_put = 0;
-    ring_watch = 1'b0;
-    stream_request = 1'b0;
-    streaming = 1'b0;
-    clk_falls = 0;
-    stream_start = 0.0;
-    setup_watch = 1'b0;
-    track_latency = 1'b0;
-    cycle = -1;
-    next_expected = 0;
-    first_llr = 0;
-    last_llr = 0;
-    llr_count = 0;
-    latency_max = 0;
-    ring_reset_level = 1'b0;
-    ring_reset_low_seen = 1'b1;
-    setup_line = '0;
-    line = '0;
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -997,59 +794,25 @@ module mlse_top_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("ERROR: no +test=NAME given");
-      $display("BENCH FAIL");
-      $finish;
-    end
+    open_case("top", 150000.0);
     test_mode = test_name == "test_mode";
-    case_dir = {"tests/cases/top/", test_name};
-    load_case();
-    if (errors != 0) begin
-      $display("BENCH FAIL");
-      $finish;
-    end
-
-    tail_line = '0;
-    tail_line[255:254] = stim[stim_lines - 1][255:254];
-    last_expected_cycle = (expected_lines > 0) ? int'(expected[expected_lines - 1][319:288]) : 0;
-    end_cycle = ((stim_lines > last_expected_cycle + 1) ? stim_lines : last_expected_cycle + 1) + LATENCY + 16;
-    watchdog_ns = 150000.0 + 2.0 * end_cycle * period_ns;
-
     setup();
 
+    // with a commit list, line 0 goes out on a falling clk edge at a multiple
+    // of 1,470 ns, where ring_clk also falls, so that every ring_clk edge lands
+    // in a known core cycle
+    if (commit_count > 0) begin
+      stream_alignment = CLOCK_ALIGNMENT;
+    end
     track_latency = enable_mask != 8'h00 && !has_core_reset();
     stream_request = 1'b1;
     wait (cycle >= end_cycle && script_done);
-
-    if (next_expected < expected_lines) begin
-      fail($sformatf("%0d of %0d expected lines never left", expected_lines - next_expected, expected_lines));
-    end
-    if (track_latency && sample_cycles.size() != 0) begin
-      fail($sformatf("%0d samples gave no LLR", sample_cycles.size()));
-    end
     check_alternatives();
 
     pairs = $countones(enable_mask & {8{control_value[0]}});
     $display("run %s: %0d cycles, %0d valid lines checked, %0d pairs enabled, latency %0d cycles", test_name,
              cycle + 1, llr_count, pairs, latency_max);
-    if (test_name == "workload") begin
-      if (llr_count == 0) begin
-        fail("workload delivered no symbol");
-      end else begin
-        $display("FIGURE sym_per_kcycle %0d", (llr_count * pairs * 1000) / (last_llr - first_llr + 1));
-      end
-      $display("FIGURE latency_cycles %0d", latency_max);
-      $display("FIGURE window_depth %0d", WINDOW_DEPTH);
-    end
-
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("%0d errors", errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
+    end_run(pairs);
   end
 
 endmodule

@@ -16,7 +16,7 @@ SCAN_SIM_TOP ?= verilator
 VERILATOR_JOBS ?= 2
 SEED ?= 1
 
-IVERILOG := iverilog -g2012
+IVERILOG := iverilog -g2012 -Itb
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 tile_rtl := $(call design_files,mlse_tile)
 top_rtl := $(call design_files,mlse_top)

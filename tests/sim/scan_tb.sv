@@ -7,7 +7,13 @@ module scan_tb;
   localparam int CYCLES = LONGEST + 64;
   localparam real PERIOD = 10.0;
 
+  // shift mode: every scan flop on clk, functional inputs idle
   logic clk;
+  logic rst_n = 1'b1;
+  logic smp_vld = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic [27:0] ring_in = '0;
+  logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -17,47 +23,16 @@ module scan_tb;
     forever #(PERIOD / 2) clk = ~clk;
   end
 
-  // shift mode: every scan flop on clk, functional inputs idle
 `ifdef SCAN_TOP
-  mlse_top dut (
-    .clk(clk),
-    .rst_n(1'b1),
-    .smp_vld(1'b0),
-    .smp_i(64'd0),
-    .smp_q(64'd0),
-    .llrw_vld(),
-    .llrw(),
-    .llri_vld(),
-    .llri(),
-    .ring_clk(1'b0),
-    .ring_rst_n(1'b1),
-    .ring_in(28'd0),
-    .ring_out(),
-    .test_mode(1'b1),
-    .scan_en(1'b1),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  logic [63:0] smp_i = '0;
+  logic [63:0] smp_q = '0;
+
+  mlse_top dut (.ring_clk(1'b0), .test_mode(1'b1), .llrw_vld(), .llrw(), .llri_vld(), .llri(), .ring_out(), .*);
 `else
-  mlse_tile dut (
-    .clk(clk),
-    .rst_n(1'b1),
-    .smp_vld(1'b0),
-    .smp_i(8'd0),
-    .smp_q(8'd0),
-    .coef_ld(1'b0),
-    .coef(56'd0),
-    .llr_vld(),
-    .llrw(),
-    .llri(),
-    .ring_clk(clk),
-    .ring_rst_n(1'b1),
-    .ring_in(28'd0),
-    .ring_out(),
-    .scan_en(1'b1),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  logic [7:0] smp_i = '0;
+  logic [7:0] smp_q = '0;
+
+  mlse_tile dut (.ring_clk(clk), .coef_ld(1'b0), .coef(56'd0), .llr_vld(), .llrw(), .llri(), .ring_out(), .*);
 `endif
 
   logic [CYCLES-1:0] pattern [CHAINS];

@@ -1,5 +1,7 @@
 include = "signoff/mlse_top.limits.toml"
 design = "designs/mlse_top.json"
+# eight tile copies in the GDS and the flat netlist take longer than one block
+patience = 3
 
 # The routed tile's views; -D tile_views=build/top_flow/abstract reads the
 # provisional ones from flow/mlse_top/tile_abstract.tcl instead.

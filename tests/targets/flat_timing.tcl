@@ -19,6 +19,12 @@ if {$section < 0} {
   exit 2
 }
 set tile_exceptions [string range $text $section end]
+
+# In shift the top drives the tiles' ring_clk pins from clk and has no
+# ring_clk of its own, so the tile's ring_clk exceptions start at clk.
+if {$mode eq "shift" && ![llength [get_clocks -quiet ring_clk]]} {
+  set tile_exceptions [string map {{get_clocks ring_clk} {get_clocks clk}} $tile_exceptions]
+}
 set patterns [concat {*}[lmap {match list} [regexp -all -inline {get_pins \{([^\}]*)\}} $tile_exceptions] {
   set list
 }]]

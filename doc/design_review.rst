@@ -71,7 +71,8 @@ runs are named as ``+test=NAME`` at the tile (T) or the top (P).
        routing.
      - serious
      - 54% is the routed utilization; the outline is sized from synthesized
-       area times 1.25 over 0.54.
+       area times 1.10 (the growth measured on the first routed tile) over
+       0.54.
      - floorplan check, routed utilization
    * - R9
      - Point-fed bumps 68 um apart give 5 to 7% drop against the top's 2.0%.

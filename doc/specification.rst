@@ -592,8 +592,9 @@ in the west column for even p, every tile R0. Tile origins are multiples of
      - 6 um
      - power grid edge
 
-The tile outline is sized from the synthesized cell area times 1.25, the
-growth expected from scan, the clock tree and repair, divided by 0.54. The
+The tile outline is sized from the synthesized cell area times 1.10, the
+growth from scan, the clock tree and repair measured on the first routed
+tile, divided by 0.54. The
 die is rounded up to a multiple of 48 um so that the bump array covers it
 evenly. Inside the tile the units follow the data from west to east: the
 projection front end at the west edge, the branch-metric array west of the

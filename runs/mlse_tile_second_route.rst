@@ -105,10 +105,38 @@ late, without derates:
      - 210.2 to 237.3
 
 The tree builder balances gated branches against the ungated tree only
-coarsely. Delay buffers ahead of the early gates, as the top already places
-ahead of its taps, would bring the gated branches to the ungated tree's
-range; the ungated tree alone spans 27.1 ps. That step is not built, so the
-row ``tile-clock-tree`` stays in ``signoff/pending``.
+coarsely. A trial at the clock tree stage, in a folder of its own from the
+same placement, put delay buffers (``BUFx4f``, about 15 ps each) ahead of
+every ``clk`` gate whose flops came more than 5 ps before the ungated mean,
+before the flow's own repair. Figures at the slow corner on placement
+parasitics, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off tree
+     - With delay ahead of the gates
+   * - flops of ``clk``
+     - 204.4 to 260.7 ps
+     - 226.8 to 260.7 ps
+   * - skew
+     - 56.3 ps
+     - 34.0 ps
+   * - delay buffers
+     - 
+     - 20
+   * - setup after repair
+     - +100.8 ps
+     - +90.4 ps
+   * - hold buffers
+     - 4,505
+     - 4,336
+
+The latest flop does not move, so the insertion stays. The step is not in
+the committed flow, because the tile signed off here and the top built on
+its views come from the flow without it, so the row ``tile-clock-tree``
+stays in ``signoff/pending``.
 
 Not run
 =======

@@ -147,3 +147,10 @@ runs are named as ``+test=NAME`` at the tile (T) or the top (P).
        has computed its points, so a reset before then repeats the load.
      - P ``commit_reset_sweep`` (a core reset 0 to 63 cycles after each of
        64 commits)
+   * - R20
+     - The plan's rule of double width on the trunk and H-tree gives 48 nm
+       wires on M5 and 64 nm on M6 and M7, widths that the kit forbids (the
+       deck's M5.W.3 and the LEF's width tables).
+     - serious
+     - The rule keeps double spacing at the default width.
+     - top routing markers, sign-off DRC of the top

@@ -268,8 +268,10 @@ for {set row 0} {$row < 4} {incr row} {
 puts [format "clock: ring root at (%.2f, %.2f) um, %d sinks of the top on its taps" $mux_x $mux_y \
   [llength $ring_sinks]]
 
-# double width and spacing on the trunk and the H-tree
-create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2} -width {M5 *2 M6 *2 M7 *2}
+# Double spacing on the trunk and the H-tree, at the default width. The kit
+# allows no wire twice the minimum width (M5.W.3 in the deck, and the LEF's
+# width tables), and the router left 93 RECTONLY markers on such M5 wires.
+create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2}
 foreach net $tree_nets {
   assign_ndr -ndr clock_double -net [$net getName]
 }

@@ -117,8 +117,6 @@ sources.VDD = [
   ["M9", 77.200, 456.0],
   ["M9", 69.200, 552.0],
   ["M9", 77.200, 552.0],
-  ["M9", 69.200, 648.0],
-  ["M9", 77.200, 648.0],
   ["M9", 117.200, 24.0],
   ["M9", 125.200, 24.0],
   ["M9", 117.200, 120.0],
@@ -145,8 +143,6 @@ sources.VDD = [
   ["M9", 173.200, 456.0],
   ["M9", 165.200, 552.0],
   ["M9", 173.200, 552.0],
-  ["M9", 165.200, 648.0],
-  ["M9", 173.200, 648.0],
   ["M9", 213.200, 24.0],
   ["M9", 221.200, 24.0],
   ["M9", 213.200, 120.0],
@@ -173,8 +169,6 @@ sources.VDD = [
   ["M9", 269.200, 456.0],
   ["M9", 261.200, 552.0],
   ["M9", 269.200, 552.0],
-  ["M9", 261.200, 648.0],
-  ["M9", 269.200, 648.0],
   ["M9", 309.200, 24.0],
   ["M9", 317.200, 24.0],
   ["M9", 309.200, 120.0],
@@ -189,20 +183,6 @@ sources.VDD = [
   ["M9", 317.200, 504.0],
   ["M9", 309.200, 600.0],
   ["M9", 317.200, 600.0],
-  ["M9", 357.200, 72.0],
-  ["M9", 365.200, 72.0],
-  ["M9", 357.200, 168.0],
-  ["M9", 365.200, 168.0],
-  ["M9", 357.200, 264.0],
-  ["M9", 365.200, 264.0],
-  ["M9", 357.200, 360.0],
-  ["M9", 365.200, 360.0],
-  ["M9", 357.200, 456.0],
-  ["M9", 365.200, 456.0],
-  ["M9", 357.200, 552.0],
-  ["M9", 365.200, 552.0],
-  ["M9", 357.200, 648.0],
-  ["M9", 365.200, 648.0],
 ]
 sources.VSS = [
   ["M9", 17.200, 72.0],
@@ -217,8 +197,6 @@ sources.VSS = [
   ["M9", 25.200, 456.0],
   ["M9", 17.200, 552.0],
   ["M9", 25.200, 552.0],
-  ["M9", 17.200, 648.0],
-  ["M9", 25.200, 648.0],
   ["M9", 65.200, 24.0],
   ["M9", 73.200, 24.0],
   ["M9", 65.200, 120.0],
@@ -245,8 +223,6 @@ sources.VSS = [
   ["M9", 121.200, 456.0],
   ["M9", 113.200, 552.0],
   ["M9", 121.200, 552.0],
-  ["M9", 113.200, 648.0],
-  ["M9", 121.200, 648.0],
   ["M9", 161.200, 24.0],
   ["M9", 169.200, 24.0],
   ["M9", 161.200, 120.0],
@@ -273,8 +249,6 @@ sources.VSS = [
   ["M9", 217.200, 456.0],
   ["M9", 209.200, 552.0],
   ["M9", 217.200, 552.0],
-  ["M9", 209.200, 648.0],
-  ["M9", 217.200, 648.0],
   ["M9", 257.200, 24.0],
   ["M9", 265.200, 24.0],
   ["M9", 257.200, 120.0],
@@ -301,20 +275,4 @@ sources.VSS = [
   ["M9", 313.200, 456.0],
   ["M9", 305.200, 552.0],
   ["M9", 313.200, 552.0],
-  ["M9", 305.200, 648.0],
-  ["M9", 313.200, 648.0],
-  ["M9", 353.200, 24.0],
-  ["M9", 361.200, 24.0],
-  ["M9", 353.200, 120.0],
-  ["M9", 361.200, 120.0],
-  ["M9", 353.200, 216.0],
-  ["M9", 361.200, 216.0],
-  ["M9", 353.200, 312.0],
-  ["M9", 361.200, 312.0],
-  ["M9", 353.200, 408.0],
-  ["M9", 361.200, 408.0],
-  ["M9", 353.200, 504.0],
-  ["M9", 361.200, 504.0],
-  ["M9", 353.200, 600.0],
-  ["M9", 361.200, 600.0],
 ]

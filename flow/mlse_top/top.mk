@@ -78,8 +78,10 @@ $(call stamps,mlse_top)/route.done: $(call stamps,mlse_top)/route.hash $(call st
 	$(top_pinning) $(call orfs,mlse_top,do-route) NUM_CORES=$(top_cores)
 	touch $@
 
-$(call stamps,mlse_top)/final.done: $(call stamps,mlse_top)/route.done
+$(call stamps,mlse_top)/final.done: $(call stamps,mlse_top)/route.done flow/mlse_top/names.tcl
 	$(top_pinning) $(call orfs,mlse_top,do-final do-gds) NUM_CORES=$(top_cores)
+	NAMES_DATABASE=build/mlse_top/results/6_final.odb \
+	  $(top_pinning) openroad -no_init -no_splash -exit -threads 1 flow/mlse_top/names.tcl
 	touch $@
 
 top-synth: $(call stamps,mlse_top)/synth.done

@@ -14,10 +14,12 @@ module mlse_top_tb;
   localparam int COMMIT_LIMIT = 24;
   localparam int CLOCK_ALIGNMENT = 1250;
 
-  logic clk;
+  // clocks start low in their declarations, so that a random start value
+  // (+verilator+rand+reset) gives no falling edge at time 0 for clk_falls to count
+  logic clk = 1'b0;
   logic ring_clk;
   logic ring_clk_port;
-  logic ring_oscillator;
+  logic ring_oscillator = 1'b0;
   logic rst_n;
   logic ring_rst_n;
   logic smp_vld;
@@ -40,13 +42,11 @@ module mlse_top_tb;
 
   // clocks at fixed phases, clk at the 10 ns of shift mode in the test_mode run
   initial begin
-    clk = 1'b0;
     period_ns = $test$plusargs("test=test_mode") ? 10.0 : functional_period();
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
-    ring_oscillator = 1'b0;
     forever #5.0 ring_oscillator = ~ring_oscillator;
   end
 

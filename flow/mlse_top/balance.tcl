@@ -5,6 +5,10 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+source flow/mlse_top/leaves.tcl
+puts "balance: [split_far_leaves 40 30] leaf buffers for far flops"
+estimate_parasitics -placement
+
 proc clock_arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin arrival_max_rise]
@@ -153,6 +157,9 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+
+# supply pins of the buffers added here
+global_connect
 
 # the port budgets follow the tree
 source $::env(TOP_FLOW_SDC)

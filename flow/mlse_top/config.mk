@@ -60,7 +60,11 @@ export TOP_FLOW_SDC = flow/mlse_top/flow.sdc
 # the middle of the tile view's pin-to-flop insertion at the slow corner
 export TILE_CLOCK_INSERTION_PS = $(shell awk -v pin=clk -f flow/mlse_top/tile_insertion.awk $(TILE_VIEWS)/mlse_tile.slow.lib)
 export TILE_RING_INSERTION_PS = $(shell awk -v pin=ring_clk -f flow/mlse_top/tile_insertion.awk $(TILE_VIEWS)/mlse_tile.slow.lib)
-export HOLD_SLACK_MARGIN = 15
+# Sign-off's extraction read hold up to 29 ps and slews up to 50% worse than
+# the flow's estimates after global routing, so both are repaired with margin.
+export HOLD_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M5

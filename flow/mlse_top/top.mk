@@ -16,7 +16,7 @@ top_floorplan_inputs := flow/mlse_top/plan.tcl flow/mlse_top/outline.tcl \
 top_place_inputs := flow/lib/scan.tcl flow/mlse_top/plan.tcl flow/mlse_top/scan.tcl flow/mlse_top/place.tcl \
   flow/mlse_top/regions.tcl
 top_cts_inputs := flow/mlse_top/plan.tcl flow/mlse_top/clock.tcl flow/mlse_top/balance.tcl flow/mlse_top/flow.sdc \
-  flow/mlse_top/tile_insertion.awk \
+  flow/mlse_top/tile_insertion.awk flow/mlse_top/leaves.tcl \
   constraints/mlse_top.func.sdc
 top_route_inputs := flow/mlse_top/layer_rc.tcl flow/mlse_top/route_repair.tcl
 

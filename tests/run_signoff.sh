@@ -25,7 +25,9 @@ check top-signoff verdict PASS signoff run signoff/mlse_top.toml "${record[@]}"
 check top-clock make top-clock-report
 
 # own checks on the final data
-check targets make -f tests/targets/Makefile all "${final_runs[@]}"
+for target in clock-tile clock-flat flat-timing vt floorplan ir; do
+  check "target-$target" make -f tests/targets/Makefile "$target" "${final_runs[@]}"
+done
 check target-faults make -f tests/targets/Makefile faults "${final_runs[@]}"
 check reset-netlist make -f tests/sim/Makefile reset-netlist
 check scan-shift make -f tests/sim/Makefile scan-sim

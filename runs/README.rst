@@ -121,3 +121,35 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 8,332 markers
      - 1,125 placed
+   * - :doc:`top_route_density`, trial on the previous tile views
+     - detailed route, stopped in the twentieth pass
+     - 
+     - 
+     - 
+     - 0
+     - 102 markers
+     - 
+   * - :doc:`mlse_tile_second_route`, 138.24 um tile
+     - sign-off, SIGNOFF PASS
+     - +71.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,960 cells
+   * - :doc:`top_second_route`, run 4
+     - sign-off in full, SIGNOFF FAIL
+     - +137.3
+     - 0
+     - -29.3
+     - 0
+     - 0 markers, DRC passes
+     - 1,198 cells
+   * - :doc:`top_second_route`, run 5
+     - sign-off without DRC, SIGNOFF FAIL
+     - +137.9
+     - 0
+     - -9.9
+     - 0
+     - 0 markers
+     - 1,359 cells

@@ -149,8 +149,64 @@ was tried first: its router pass went from 48,752 to 108,879 markers,
 because the wires of the changed nets had not been removed, and it was
 stopped in favour of a run from the clock tree.
 
+Run 5
+=====
+
+The top was rebuilt from the clock tree with those changes (``make
+top-final``, commit 8077576, final stage of 7689493). The tree step added 24
+leaf buffers for 59 far flops and 2,913 hold buffers at the 30 ps margin
+(1,217 at 15 ps), and the router went from 2,260 markers to 0 in seven
+passes. The global_connect in ``flow/mlse_top/balance.tcl`` comes after the
+tree buffers are held with dont_touch, so it joined none of them (440
+supply pins still on no net); ``flow/mlse_top/names.tcl`` now joins them in
+the final stage.
+
+Sign-off ran on this database with every check but DRC (``--only``, four
+cores, 24 minutes), so its verdict is a partial one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 4
+     - Run 5
+   * - hold, worst
+     - -29.3 ps, 59 endpoints (shift, FF)
+     - -9.9 ps, 8 endpoints (shift, FF); -0.5 ps, 1 (func, FF)
+   * - setup
+     - +137.3 ps
+     - +137.9 ps
+   * - slew over 0.32 ns
+     - 46 pins, worst 0.483 ns
+     - 9 pins, worst 0.468 ns
+   * - clock slew over 60 ps
+     - 18 flops, worst 170.9 ps
+     - 6 flops, worst 74.6 ps
+   * - grid
+     - 444 supply pins on no net
+     - pass
+   * - IR drop
+     - not computed
+     - VDD 2.21% at tile 0 (limit 2.0%), VSS passes
+   * - gatesim
+     - bench fault
+     - pass, 24 of 24
+   * - workload power
+     - 304.4 mW
+     - 304.6 mW
+   * - verdict
+     - SIGNOFF FAIL, 22 passed
+     - SIGNOFF FAIL, 23 passed, DRC not run
+
+The routing check failed in both only on the stale pending row, which is
+gone. Flat clock on run 5 (tests/targets clock-flat) read 529.2 ps of
+insertion and 112.8 ps of skew at SS; the latest flop is now a core reset
+copy under tile 4, which its leaf buffer made later. The scan shift
+simulation flushed all 43 chains of run 5's netlist.
+
 Not run
 =======
 
-The per-placement IR check could not run, since the top's drop was not
-computed. DRC was not run on the rebuilt top (run 5).
+The per-placement IR check (tests/targets ir) could not run on run 4, whose
+drop was not computed, and was not run on run 5. DRC and the flat timing
+were not run on run 5, and no repair round has yet been run on it.

@@ -144,6 +144,9 @@ foreach tap {clock_ring_gates clock_ring_flops} {
     [mean_arrival $sinks] $ring_target $added]
 }
 
+# supply pins of the buffers added here, joined before they are held
+global_connect
+
 # The trunk, the H-tree, the taps and their delay buffers are held from here
 # on. The tree builder and the delay buffers connect to them, so they are
 # held only now.
@@ -157,9 +160,6 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-
-# supply pins of the buffers added here
-global_connect
 
 # the port budgets follow the tree
 source $::env(TOP_FLOW_SDC)

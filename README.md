@@ -37,7 +37,7 @@ the final stage of 7689493. Each names its record in `runs/`.
 | clock slew | 60 ps at TT | passes | 18 flops, worst 170.9 ps (run 4); 6 flops, worst 74.6 ps (run 5) | top sign-off |
 | throughput | 850 Msym/s a pair, 6.8 Gsym/s | 850 Msym/s | 6,800 Msym/s | bench workload |
 | latency, sample port to LLR port | window depth + 16 | 21 cycles (depth + 9) | 25 cycles (depth + 13) | bench workload |
-| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | 0.347% at workload power | VDD 2.21%, VSS within the limit (run 5); not computed in run 4 | tile sign-off, top sign-off |
+| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | 0.347% at workload power | top VDD 2.21%; per placement VDD 2.89 to 3.14%, VSS 2.48 to 2.60% (run 5); not computed in run 4 | tile and top sign-off, tests/targets ir |
 | clock insertion, every flop of clk | 590 ps | 222.2 ps from the tile pin at SS (budget 230) | 520.4 ps SS, 436.3 TT, 394.3 FF (run 4, flat); 529.2 ps SS (run 5) | tests/targets clock-tile, clock-flat |
 | clock skew, every flop of clk | 100 ps (40 in a tile) | 49.6 ps at SS | 111.1 ps SS, 102.1 TT, 99.2 FF (run 4, flat); 112.8 ps SS (run 5) | tests/targets clock-tile, clock-flat |
 | flat timing across the hierarchy | met | | func SS setup +6.1 ps, hold +6.2 ps; shift SS hold +5.4 ps; func FF hold -16.6 ps (run 4) | tests/targets flat-timing |
@@ -69,8 +69,8 @@ Closed:
   chain (the tile's five, and all 43 at the top through the eight copies),
   the four-state reset simulation on both netlists, flat timing, flat clock
   insertion and skew at three corners, SLVT shares, the tile's utilization,
-  channels, origins and pin sides. On run 5 only the scan shift simulation
-  and the flat clock check have run.
+  channels, origins and pin sides. On run 5 only the scan shift simulation,
+  the flat clock check and the per-placement drop have run.
 - `make signoff`, which rebuilds both levels from the sources to GDS and
   runs sign-off and the own checks on the final data (`tests/run_signoff.sh`).
 
@@ -80,8 +80,9 @@ Open, each with its figure in `signoff/pending`:
   placement buffers, and 6 flops over the clock slew limit at TT (74.6 ps).
   They need one more repair round on the routed top.
 - The top's IR drop: VDD 2.21% at tile 0 on run 5 against the top's 2.0%
-  share. The drop of each of the eight placements (tests/targets ir) has
-  not been computed, and DRC has not been run on run 5.
+  share, and 3.07 to 3.14% at tiles 0 to 5 when each placement's drop is
+  taken as 1.25 times the top's and the tile's worst (tests/targets ir,
+  limit 3%); VSS passes at every placement. DRC has not been run on run 5.
 - Clock skew over every flop of clk: 111.1 ps at SS on run 4 against 100 ps.
   The tile pins of rows 2 and 3 come 25 ps after those of rows 0 and 1, and
   the top's earliest flops lie 32 ps before the tiles'. The tile's own skew
@@ -95,10 +96,10 @@ Open, each with its figure in `signoff/pending`:
   on the synthesized netlist passes. Peak power is 37.5 mW a tile at the
   workload, about four times the estimate.
 - Known weaknesses: `flow/lib/scan.tcl` and `flow/mlse_top/scan.tcl` repeat
-  the clock trace; the supply pins of the top's late buffers are joined only
-  in the final stage (`flow/mlse_top/names.tcl`), since the global_connect
-  in `flow/mlse_top/balance.tcl` runs after those buffers are held; CI takes
-  about 45 minutes against the 20-minute aim.
+  the clock trace; run 5 was built before `flow/mlse_top/balance.tcl`
+  joined the supply pins of its buffers ahead of holding them (in run 5 the
+  final stage joined them), so the committed flow has not yet rebuilt the
+  top from the tree; CI takes about 45 minutes against the 20-minute aim.
 
 ## Tools
 

@@ -21,7 +21,7 @@ The tile (`mlse_tile`, 138.24 um square) is routed and passes sign-off:
 eight tiles, has a GDS, and has had one full sign-off run in both modes,
 which fails (`runs/top_second_route.rst`). A second top, rebuilt with the
 repairs that run called for, has been judged by every check but DRC and
-still misses a few slew, clock slew and hold items by small amounts.
+still misses hold, slew, clock slew and the VDD drop by small amounts.
 **The design is not signed off.** RTL is frozen at commit c947bf7.
 
 Tile figures come from the tile built at commit dc0de16 and signed off in
@@ -40,7 +40,7 @@ the final stage of 7689493. Each names its record in `runs/`.
 | static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | 0.347% at workload power | top VDD 2.21%; per placement VDD 2.89 to 3.14%, VSS 2.48 to 2.60% (run 5); not computed in run 4 | tile and top sign-off, tests/targets ir |
 | clock insertion, every flop of clk | 590 ps | 222.2 ps from the tile pin at SS (budget 230) | 520.4 ps SS, 436.3 TT, 394.3 FF (run 4, flat); 529.2 ps SS (run 5) | tests/targets clock-tile, clock-flat |
 | clock skew, every flop of clk | 100 ps (40 in a tile) | 49.6 ps at SS | 111.1 ps SS, 102.1 TT, 99.2 FF (run 4, flat); 112.8 ps SS (run 5) | tests/targets clock-tile, clock-flat |
-| flat timing across the hierarchy | met | | func SS setup +6.1 ps, hold +6.2 ps; shift SS hold +5.4 ps; func FF hold -16.6 ps (run 4) | tests/targets flat-timing |
+| flat timing across the hierarchy | met | | func SS setup +6.1 ps, hold +6.2 ps; shift SS hold +5.4 ps; FF hold -16.6 ps in both modes (run 4) | tests/targets flat-timing |
 | SLVT share of instances | 25% | 17.5% | 9.1% of the top's own, 17.4% of the die (run 4) | tests/targets vt |
 | tile routed utilization | 54% | 54.1% | | tile-check-final |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 (run 4) | tests/targets floorplan |
@@ -88,8 +88,8 @@ Open, each with its figure in `signoff/pending`:
   the top's earliest flops lie 32 ps before the tiles'. The tile's own skew
   is 49.6 ps against its 40 ps budget; a trial that delays the early gates
   brought it to 34.0 ps at the tree (`runs/mlse_tile_second_route.rst`).
-- Flat hold at FF in func: -16.6 ps on the top's sample registers (run 4);
-  not yet run on run 5.
+- Flat hold at FF: -16.6 ps in both modes on the top's sample scan path
+  (run 4), the same path and figure that sign-off reads; not yet run on run 5.
 - The sizes of the plan did not hold. The tile is 76,170 placed instances,
   not 27,000, because each of the 256 axis terms of the branch-metric array
   costs about 115 cells (`runs/trial_synthesis.rst`). Sign-off's size check

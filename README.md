@@ -47,7 +47,7 @@ the final stage of 7689493. Each names its record in `runs/`.
 | routing layers | tile M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7, M8 and M9 power only | sign-off routing |
 | placed instances, without fill and taps | about 228,000 planned | 76,170 | 7,725 own, 617,085 on the die (run 4) | tests/targets vt |
 | scan shift through every chain | every chain | 5 chains, 7,130 flops | 43 chains (run 4 and run 5 netlists) | tests/sim |
-| four-state reset simulation | no control output unknown | passes on the final netlist | passes on the run 4 netlist | tests/sim |
+| four-state reset simulation | no control output unknown | passes on the final netlist | passes on the run 4 and run 5 netlists | tests/sim |
 | workload power | 9 to 11 mW a tile estimated | 37.5 mW at TT | | tile sign-off |
 
 ## What is closed and what is open
@@ -69,8 +69,8 @@ Closed:
   chain (the tile's five, and all 43 at the top through the eight copies),
   the four-state reset simulation on both netlists, flat timing, flat clock
   insertion and skew at three corners, SLVT shares, the tile's utilization,
-  channels, origins and pin sides. On run 5 only the scan shift simulation,
-  the flat clock check and the per-placement drop have run.
+  channels, origins and pin sides. On run 5 only the scan shift and reset
+  simulations, the flat clock check and the per-placement drop have run.
 - `make signoff`, which rebuilds both levels from the sources to GDS and
   runs sign-off and the own checks on the final data (`tests/run_signoff.sh`).
 

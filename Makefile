@@ -52,7 +52,7 @@ tile_synth_inputs := $(mlse_tile_sources) flow/lib/clock_gate.v flow/mlse_tile/s
 tile_floorplan_inputs := constraints/mlse_tile.func.sdc flow/lib/scan.tcl flow/mlse_tile/outline.tcl \
   flow/mlse_tile/pins.tcl flow/mlse_tile/floorplan.tcl flow/mlse_tile/pdn.tcl
 tile_place_inputs := flow/lib/scan.tcl flow/mlse_tile/place.tcl
-tile_cts_inputs := flow/mlse_tile/clock.tcl flow/mlse_tile/repair.tcl flow/mlse_tile/flow.sdc \
+tile_cts_inputs := flow/lib/clock_balance.tcl flow/mlse_tile/clock.tcl flow/mlse_tile/repair.tcl flow/mlse_tile/flow.sdc \
   constraints/mlse_tile.func.sdc
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views FORCE

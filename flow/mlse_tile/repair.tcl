@@ -3,6 +3,12 @@
 set ::clock_tree_built 1
 source $::env(TILE_FLOW_SDC)
 
+# delay ahead of the early clock gates (flow/mlse_tile/clock.tcl); the
+# budgets are read again, since the mean arrival moves with them
+balance_gates
+global_connect
+source $::env(TILE_FLOW_SDC)
+
 # tree as built, slow corner
 report_clock_latency -clocks {clk ring_clk} -scenes slow -digits 1
 

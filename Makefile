@@ -32,6 +32,11 @@ stamps = build/$(1)/stamps
 config_headings := design|tile views|synthesis|timing corners|floorplan|placement|clock tree|routing
 config_section = awk '/^\# ($(config_headings))$$/{p = ($$0 ~ /^\# $(2)$$/); next} p' flow/$(1)/config.mk
 
+# the text of one config section, as its stage hash reads it
+.PHONY: config-section
+config-section:
+	@$(call config_section,$(SECTION_LEVEL),$(SECTION))
+
 define hash_stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1) < /dev/null; echo '$(2)'; $(3); } | sha256sum > $@.new

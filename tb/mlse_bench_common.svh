@@ -79,10 +79,7 @@
     ring_in = '0;
   end
 
-  function automatic logic [27:0] ring_word(input bit write, input int hop, input int address,
-                                            input logic [15:0] data);
-    return {1'b1, write, 1'b0, 4'(hop), 5'(address), data};
-  endfunction
+  `include "mlse_ring_word.svh"
 
   // the word as it leaves ring_out
   function automatic logic [27:0] ring_after(input logic [27:0] word, input bit ack,
@@ -373,6 +370,14 @@
     end
   endtask
 
+  // core resets of the stimulus
+  task automatic find_core_resets(ref int falls [$], ref int rises [$]);
+    find_episodes(CORE_RESET_BIT, falls, rises);
+    if (falls.size() == 0) begin
+      fail("core_reset stimulus holds no core reset");
+    end
+  endtask
+
   // ring resets of the stimulus, which send the default CONTROL again
   task automatic find_ring_resets(ref int falls [$], ref int rises [$]);
     if (control_value != CONTROL_DEFAULT) begin
@@ -406,6 +411,8 @@
       end
       line = setup_line;
     end
+    rst_n = line[CORE_RESET_BIT];
+    smp_vld = line[VALID_BIT];
     drive_line();
 
     ring_reset_level = line[RING_RESET_BIT];

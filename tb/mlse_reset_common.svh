@@ -1,9 +1,12 @@
-// included inside a reset bench module that declares the DUT's pins,
-// CORE_ACTS, RING_ACTS and WATCHDOG_NS, the task check_core_outputs and the
-// function traffic_word
+// included inside a reset bench module that declares the DUT's pins but the
+// clocks, CORE_ACTS, RING_ACTS and WATCHDOG_NS, the tasks check_core_outputs
+// and drive_sample and the function traffic_word
 
   localparam real CLK_PERIOD = 1.176;
   localparam real RING_PERIOD = 10.0;
+
+  logic clk;
+  logic ring_clk;
 
   // Clocks, asynchronous to each other. Both start unknown and settle low
   // before their first rising edge, which the cell models take as a real edge
@@ -80,9 +83,19 @@
     end
   end
 
-  // sample enables
+  `include "mlse_ring_word.svh"
+
+  // samples on about three cycles in four, and always in the first after a
+  // reset, away from the clock edge
   bit samples_on = 1'b0;
   bit sample_next = 1'b0;
+
+  always @(negedge clk) begin
+    #0.05;
+    smp_vld = samples_on && (sample_next || $urandom_range(3) != 0);
+    sample_next = 1'b0;
+    drive_sample();
+  end
 
   // ring words: queued ones first, else traffic_word while ring traffic is on
   logic [27:0] ring_queue [$];

@@ -10,21 +10,7 @@ module mlse_tile_tb;
 
   logic clk;
   logic ring_clk;
-  logic rst_n;
-  logic ring_rst_n;
-  logic smp_vld;
-  logic [7:0] smp_i;
-  logic [7:0] smp_q;
-  logic coef_ld;
-  logic [55:0] coef;
-  logic llr_vld;
-  logic [11:0] llrw;
-  logic [17:0] llri;
-  logic [27:0] ring_in;
-  logic [27:0] ring_out;
-  logic scan_en;
-  logic [4:0] scan_in;
-  logic [4:0] scan_out;
+  `include "mlse_tile_pins.svh"
 
   mlse_tile dut (.*);
 
@@ -56,8 +42,6 @@ module mlse_tile_tb;
   logic [29:0] output_held;
 
   task automatic drive_line();
-    rst_n = line[CORE_RESET_BIT];
-    smp_vld = line[VALID_BIT];
     coef_ld = line[92];
     smp_i = line[87:80];
     smp_q = line[79:72];
@@ -193,10 +177,7 @@ module mlse_tile_tb;
     int rises [$];
     int taken;
 
-    find_episodes(CORE_RESET_BIT, falls, rises);
-    if (falls.size() == 0) begin
-      fail("core_reset stimulus holds no core reset");
-    end
+    find_core_resets(falls, rises);
 
     foreach (falls[i]) begin
       wait (cycle >= falls[i]);
@@ -268,16 +249,6 @@ module mlse_tile_tb;
   initial begin
     output_seen = 1'b0;
     output_held = '0;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    smp_vld = 1'b0;
-    smp_i = '0;
-    smp_q = '0;
-    coef_ld = 1'b0;
-    coef = '0;
-    ring_in = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
 
     open_case("tile", 100000.0);
     setup();

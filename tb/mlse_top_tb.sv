@@ -20,21 +20,7 @@ module mlse_top_tb;
   logic ring_clk;
   logic ring_clk_port;
   logic ring_oscillator = 1'b0;
-  logic rst_n;
-  logic ring_rst_n;
-  logic smp_vld;
-  logic [63:0] smp_i;
-  logic [63:0] smp_q;
-  logic llrw_vld;
-  logic [95:0] llrw;
-  logic llri_vld;
-  logic [143:0] llri;
-  logic [27:0] ring_in;
-  logic [27:0] ring_out;
-  logic test_mode;
-  logic scan_en;
-  logic [42:0] scan_in;
-  logic [42:0] scan_out;
+  `include "mlse_top_pins.svh"
 
   mlse_top dut (.ring_clk(ring_clk_port), .*);
 
@@ -163,8 +149,6 @@ module mlse_top_tb;
   logic [63:0] pair_stream [$];
 
   task automatic drive_line();
-    rst_n = line[CORE_RESET_BIT];
-    smp_vld = line[VALID_BIT];
     smp_i = line[127:64];
     smp_q = line[63:0];
   endtask
@@ -571,10 +555,7 @@ module mlse_top_tb;
     int taken;
     int pair;
 
-    find_episodes(CORE_RESET_BIT, falls, rises);
-    if (falls.size() == 0) begin
-      fail("core_reset stimulus holds no core reset");
-    end
+    find_core_resets(falls, rises);
     pair = (commit_pair < 0) ? 0 : (commit_pair + 1) % 8;
 
     foreach (falls[i]) begin
@@ -783,16 +764,6 @@ module mlse_top_tb;
 
   initial begin
     int pairs;
-
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    smp_vld = 1'b0;
-    smp_i = '0;
-    smp_q = '0;
-    ring_in = '0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
 
     open_case("top", 150000.0);
     test_mode = test_name == "test_mode";

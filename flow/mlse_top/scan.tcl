@@ -1,33 +1,23 @@
 source flow/lib/scan.tcl
 
 # The ring domain reaches its flops through the test clock mux, where the
-# trace of flow/lib/scan.tcl stops. Those flops are chained by the mux's
-# functional input.
+# trace of flow/lib/scan.tcl stops with an error. Those flops are given the
+# port on the mux's functional input. Any other cell of the mux's type on a
+# clock path would be taken for the mux too.
+rename scan_clock_port scan_clock_port_through_buffers
+
 proc scan_clock_port {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "scan: the clock of [$flop getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[$inst getName] eq "test_clock_mux.mux"} {
-      set net [[$inst findITerm A1] getNet]
-    } else {
-      error "scan: the clock of [$flop getName] passes through a $master"
-    }
+  if {![catch {scan_clock_port_through_buffers $flop} port]} {
+    return $port
   }
+
+  set mux [[ord::get_db_block] findInst test_clock_mux.mux]
+  if {$mux eq "NULL" || ![string match "* passes through a [[$mux getMaster] getName]" $port]} {
+    error $port
+  }
+  set bterms [[[$mux findITerm A1] getNet] getBTerms]
+  if {[llength $bterms] != 1} {
+    error "scan: the functional input of test_clock_mux.mux is not a port"
+  }
+  return [[lindex $bterms 0] getName]
 }

@@ -22,27 +22,21 @@ Levels and clocks
 
    * - Level
      - Design name
-     - Planned size
+     - Size
      - Layers
    * - tile
      - ``mlse_tile``
-     - 50,000 placed instances
+     - 76,170 placed instances
      - M1 to M6, power pins on M6
    * - top
      - ``mlse_top``
-     - 4,000 placed instances of its own
+     - 7,725 placed instances of its own
      - M1 to M7 signals, M8 and M9 power only
 
 The tile is hardened once and placed eight times. Instances are counted as
-sign-off's placed cells, without fill, tap or decap cells.
-
-The tile's size follows from the branch-metric array. Each of its 256 axis
-terms takes a subtraction, a clamp and a square lookup, about 115 cells on
-ASAP7, so the array is about 33,000 cells and the tile 50,000 at a window
-depth of 12 (7,100 flops). Depths from 12 to 24 add about 780 cells a stage,
-so no accepted depth comes near the first estimate of 27,000, and the depth
-is set to 12. The top's own logic is about 2,800 cells before scan, the clock
-tree and repair, against the first estimate of 12,000.
+sign-off's placed cells, without fill, tap or decap cells. The tile's size is
+that of the signed-off tile (run record *Tile second route*) and the top's
+that of its run 4 (run record *Top second route*). Sizes_ gives both by unit.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +57,156 @@ tree and repair, against the first estimate of 12,000.
 The two modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift``
 (both at 1). In ``shift`` a test clock mux at the top drives the ring domain
 from ``clk``, so every scan chain shifts on the ``clk`` pin at 100 MHz.
+
+Sizes
+-----
+
+The tile's size follows from the branch-metric array. Each of its 256 axis
+terms takes a subtraction, a clamp and a square lookup, about 115 cells on
+ASAP7, and the array holds 40,828 of the tile's 73,399 synthesized cells at a
+window depth of 12. Depths from 12 to 24 add about 780 cells a stage (run
+record *Trial synthesis*), so no accepted depth comes near the first estimate
+of 27,000 instances, and the depth is set to 12.
+
+Placement removes the buffers that synthesis leaves between flops and adds
+buffers at the ports and wherever repair needs them. The clock tree step adds
+the tree and the hold buffers. A buffer that repair inserts inside a unit
+carries the unit's name and is counted with it. The tile's figures are
+counted by instance name in the synthesized, placed and final databases of
+the signed-off tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile unit
+     - Synthesized
+     - Placed
+     - Routed
+   * - ``frontend`` (``proj_frontend``)
+     - 4,634
+     - 4,318
+     - 4,338
+   * - ``branch_metrics`` (``bm_array``)
+     - 40,828
+     - 38,948
+     - 38,988
+   * - ``acs`` (``acs_array``)
+     - 16,509
+     - 15,736
+     - 15,801
+   * - ``window`` (``sova_window``)
+     - 8,060
+     - 7,512
+     - 7,512
+   * - ``llr`` (``llr_former``)
+     - 2,945
+     - 2,799
+     - 2,800
+   * - ``ring`` (``ring_stop``)
+     - 265
+     - 256
+     - 257
+   * - port registers of ``mlse_tile``
+     - 158
+     - 155
+     - 155
+   * - port buffers
+     -
+     - 173
+     - 173
+   * - repair buffers between units
+     -
+     - 513
+     - 513
+   * - clock tree
+     -
+     -
+     - 941
+   * - hold buffers
+     -
+     -
+     - 4,692
+   * - total
+     - 73,399
+     - 70,410
+     - 76,170
+
+The top's synthesis flattens its own logic, so only the flops, the clock
+gates and the two cells of the test clock mux keep the name of their module,
+and the rest of the logic of all modules is counted as one. No report splits
+it by module. Run 5 of the top reused the synthesis and
+placement of run 4 and rebuilt the clock tree with hold repaired at 30 ps of
+margin, which added the hold buffers in its last column. The top's own logic
+is 4,264 cells after synthesis, against the first estimate of 12,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top module
+     - Synthesized
+     - Placed
+     - Routed, run 4
+     - Routed, run 5
+   * - ``samples`` (``sample_distribution``)
+     - 265
+     - 265
+     - 265
+     - 265
+   * - ``loader`` (``coef_loader``)
+     - 75
+     - 75
+     - 75
+     - 75
+   * - ``bank`` (``coef_bank``)
+     - 574
+     - 574
+     - 574
+     - 574
+   * - ``packer`` (``llr_packer``)
+     - 489
+     - 489
+     - 489
+     - 489
+   * - ``core_reset`` and ``ring_reset`` (``reset_distribution``)
+     - 22
+     - 22
+     - 22
+     - 22
+   * - ``test_clock_mux`` (``clock_mux``)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - other logic of every module
+     - 2,837
+     - 2,627
+     - 2,627
+     - 2,627
+   * - port buffers
+     -
+     - 455
+     - 455
+     - 455
+   * - repair buffers
+     -
+     - 969
+     - 1,316
+     - 1,468
+   * - clock tree
+     -
+     -
+     - 539
+     - 561
+   * - hold buffers
+     -
+     -
+     - 1,361
+     - 3,099
+   * - total
+     - 4,264
+     - 5,478
+     - 7,725
+     - 9,637
 
 Signal model
 ============
@@ -327,8 +471,7 @@ label at stage k is the decided symbol, against the best path through the other
 value of the bit. A competitor that diverges earlier than stage k and merges
 later than stage k + 1 is not taken into account. Register exchange of the
 multi-bit reliabilities for every state was estimated at 45,000 to 65,000
-instances per tile, and this approximation is what keeps the tile near its
-planned size.
+instances per tile, and this approximation avoids that cost.
 
 Symbol decision and LLRs
 ------------------------

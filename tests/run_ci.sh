@@ -7,23 +7,49 @@ mkdir -p build/ci
 CHECK_LOGS=build/ci
 source tests/checks.sh
 
+# The top's flow pins itself to TOP_CPUS, which defaults to CPUs that a
+# smaller machine does not have, so it gets every CPU this job may use.
+cpus="$(taskset -cp $$ | sed 's/.*: //')"
+echo "$(nproc) CPUs (${cpus})"
+
 cases_current() {
   rm -rf build/ci/cases
   python3 model/gen_cases.py --output build/ci/cases
   diff -r -q tests/cases build/ci/cases --exclude README.rst
 }
 
-check lock signoff lock
-check model python3 model/check_model.py
-check cases-current cases_current
-check tile-function verdict PARTIAL signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
-check top-function verdict PARTIAL signoff run signoff/mlse_top.toml --only lock,design,bench,mutants --out build/ci/top_function
-check reset-simulation make -f tests/sim/Makefile reset-rtl
-check reset-fault make -f tests/sim/Makefile reset-fault
-check tile-place make tile-place
-check tile-floorplan make tile-check-floorplan
-check tile-floorplan-fault make tile-check-floorplan-fault
-check tile-early verdict PARTIAL make tile-early
-check top-early verdict PARTIAL make top-early TILE_VIEWS=build/top_flow/abstract
+# The top's early check reads provisional tile views made from the tile's
+# floorplan, so it runs beside the tile's placement. The checks on the placed
+# tile share its stamps, so they run one after the other.
+flow_checks() {
+  check tile-floorplan-stage make tile-floorplan
+  check_after tile-floorplan-stage top-early verdict PARTIAL make top-early TILE_VIEWS=build/top_flow/abstract \
+    TOP_CPUS="$cpus" &
+  check_after tile-floorplan-stage tile-place make tile-place
+  check_after tile-place tile-floorplan make tile-check-floorplan
+  check_after tile-place tile-floorplan-fault make tile-check-floorplan-fault
+  check_after tile-place tile-early verdict PARTIAL make tile-early
+  wait
+}
+
+# the rest runs at a lower priority, so that the flow keeps its cores
+function_checks() {
+  renice -n 10 -p $BASHPID >/dev/null
+  check tile-function verdict PARTIAL signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/tile_function &
+  check top-function verdict PARTIAL signoff run signoff/mlse_top.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/top_function &
+  check reset-simulation make -f tests/sim/Makefile reset-rtl &
+  check reset-fault make -f tests/sim/Makefile reset-fault &
+  check lock signoff lock
+  check stage-hash bash tests/stage_hash.sh
+  check model python3 model/check_model.py
+  check cases-current cases_current
+  wait
+}
+
+flow_checks &
+function_checks &
+wait
 
 summary

@@ -1,5 +1,5 @@
 # Provisional views of mlse_tile, for a top that starts before the tile is
-# routed: the placed tile's outline, pins and power pins, a LEF with M1 to M6
+# routed: the floorplanned tile's outline, pins and power pins, a LEF with M1 to M6
 # blocked, and Liberty whose arcs are the tile's port budgets.
 set views $::env(TILE_VIEWS)
 read_db $::env(TILE_DATABASE)

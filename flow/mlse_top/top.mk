@@ -15,20 +15,21 @@ top_floorplan_inputs := flow/mlse_top/plan.tcl flow/mlse_top/outline.tcl \
   flow/mlse_top/pins.tcl flow/mlse_top/tiles.tcl flow/mlse_top/pdn.tcl
 top_place_inputs := flow/lib/scan.tcl flow/mlse_top/plan.tcl flow/mlse_top/scan.tcl flow/mlse_top/place.tcl \
   flow/mlse_top/regions.tcl
-top_cts_inputs := flow/mlse_top/plan.tcl flow/mlse_top/clock.tcl flow/mlse_top/balance.tcl flow/mlse_top/flow.sdc \
+top_cts_inputs := flow/lib/clock_balance.tcl flow/mlse_top/plan.tcl flow/mlse_top/clock.tcl flow/mlse_top/balance.tcl flow/mlse_top/flow.sdc \
   flow/mlse_top/tile_insertion.awk flow/mlse_top/leaves.tcl \
   constraints/mlse_top.func.sdc
 top_route_inputs := flow/mlse_top/layer_rc.tcl flow/mlse_top/route_repair.tcl
 
-# Provisional tile views from the placed tile's outline and pins, for a top
-# that starts before the tile is routed (TILE_VIEWS=build/top_flow/abstract)
+# Provisional tile views from the tile's outline and pins after its
+# floorplan, for a top that starts before the tile is placed and routed
+# (TILE_VIEWS=build/top_flow/abstract)
 provisional_views := build/top_flow/abstract
 provisional_tile_views := $(addprefix $(provisional_views)/mlse_tile.,lef slow.lib typical.lib fast.lib)
-tile_placed := build/mlse_tile/results/3_place.odb
+tile_floorplanned := build/mlse_tile/results/2_floorplan.odb
 
-$(provisional_tile_views) &: flow/mlse_top/tile_abstract.tcl $(tile_placed)
+$(provisional_tile_views) &: flow/mlse_top/tile_abstract.tcl $(tile_floorplanned)
 	mkdir -p $(provisional_views)
-	TILE_DATABASE=$(tile_placed) TILE_VIEWS=$(provisional_views) \
+	TILE_DATABASE=$(tile_floorplanned) TILE_VIEWS=$(provisional_views) \
 	  $(top_pinning) openroad -no_init -no_splash -exit -threads 1 flow/mlse_top/tile_abstract.tcl \
 	  > $(provisional_views)/abstract.log
 

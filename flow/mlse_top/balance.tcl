@@ -5,99 +5,77 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+source flow/lib/clock_balance.tcl
 source flow/mlse_top/leaves.tcl
-puts "balance: [split_far_leaves 40 30] leaf buffers for far flops"
+puts "balance: [split_far_leaves 30 25] leaf buffers for far flops"
+
+# Arrivals are compared without derates, as the tile view's insertion is
+# given; the derates come back with the SDC below.
+unset_timing_derate
 estimate_parasitics -placement
-
-proc clock_arrival {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
-}
-
-# arrivals in ps, from the timing graph
 sta::worst_slack_cmd max
 
-# flops and gates below a net, through the tree's buffers
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-    } else {
-      lappend sinks $iterm
-      continue
-    }
-    # the tree builder's dummy loads drive nothing
-    if {$output ne "NULL"} {
-      lappend sinks {*}[clock_sinks $output]
+# The top's own flops are built to the tiles' clock pins plus the tile's own
+# insertion, so that they fall among the tile flops. Built to the pins
+# alone, they came 30 to 110 ps before the tile flops that capture their
+# data (run 5), and every sample and coefficient bit needed hold buffers.
+set tile_pins {}
+for {set pair 0} {$pair < 8} {incr pair} {
+  foreach iterm [[$block findNet clock_pin_$pair] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "mlse_tile"} {
+      lappend tile_pins $iterm
     }
   }
-  return $sinks
 }
+set pin_mean [mean_arrival $tile_pins]
+set target [expr {$pin_mean + $::env(TILE_CLOCK_INSERTION_PS)}]
+puts [format "balance: tile clock pins at %.1f ps, target for the top's flops %.1f ps" $pin_mean $target]
 
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [clock_arrival $iterm]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-# Delay buffers go in just ahead of a tree buffer, one at a time, until the
-# mean arrival at its sinks is within 10 ps of the target.
-proc add_delay {stage sinks target} {
-  set block [ord::get_db_block]
-  set cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
-  lassign [$stage getLocation] x y
-  set added 0
-  set index 0
-  while {$target - [mean_arrival $sinks] >= 10 && $added < 24} {
-    while {[$block findInst [$stage getName]_delay_$index] ne "NULL"} {
-      incr index
-    }
-    set delay [odb::dbInst_create $block $cell [$stage getName]_delay_$index]
-    $delay setLocation $x [expr {$y + ($added % 2 ? 270 : -270)}]
-    $delay setPlacementStatus PLACED
-    set chain [[$stage findITerm A] getNet]
-    set link [odb::dbNet_create $block [$stage getName]_link_$index]
-    $link setSigType CLOCK
-    [$stage findITerm A] disconnect
-    [$delay findITerm A] connect $chain
-    [$delay findITerm Y] connect $link
-    [$stage findITerm A] connect $link
-    estimate_parasitics -placement
-    incr added
-  }
-  return $added
-}
-
-# Each tap of the top's own flops is delayed until they lie the tile's own
-# insertion after the row's tile pins, at the slow corner.
+# taps first, to just under the target
+set leaves {}
 foreach tap [$block getInsts] {
   if {![regexp {^clock_tap_(\d)_(west|centre|east)$} [$tap getName] -> row group]} {
     continue
   }
-  set tiles {}
-  foreach pair [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
-    foreach iterm [[$block findNet clock_pin_$pair] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "mlse_tile"} {
-        lappend tiles $iterm
-      }
-    }
-  }
   set flops [clock_sinks [[$tap findITerm Y] getNet]]
-  set target [expr {[mean_arrival $tiles] + $::env(TILE_CLOCK_INSERTION_PS)}]
-  set added [add_delay $tap $flops $target]
-  puts [format "balance: row %d %s, tile pins %.1f ps, %d flops at %.1f ps (target %.1f), %d delay buffers" \
-    $row $group [mean_arrival $tiles] [llength $flops] [mean_arrival $flops] $target $added]
+  set before [mean_arrival $flops]
+  set added [add_delay $tap A $flops [expr {$target - 10}] 5 24]
+  puts [format "balance: row %d %s, %d flops from %.1f to %.1f ps, %d delay buffers" \
+    $row $group [llength $flops] $before [mean_arrival $flops] $added]
+  foreach iterm $flops {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
 }
+
+# then each leaf net whose flops are still early, by a delay chain between
+# the leaf net and its flops, one pass at a time
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added 0
+  set chains 0
+  dict for {net flops} $leaves {
+    set early [expr {$target - [mean_arrival $flops]}]
+    if {$early < 8} {
+      continue
+    }
+    set count [expr {max(1, min(8, round($early / 14.0)))}]
+    delay_chain clock_trim $flops $count
+    incr added $count
+    incr chains
+  }
+  puts "balance: pass $pass, $added delay buffers on $chains early leaf nets"
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set arrivals {}
+dict for {net flops} $leaves {
+  foreach iterm $flops {
+    lappend arrivals [clock_arrival $iterm]
+  }
+}
+puts [format "balance: the top's %d flops of clk at %.1f to %.1f ps (target %.1f)" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 
 # The tree builder reaches the registers behind the bank's clock gates and
 # the ungated ring registers by separate trees of different depth, so the
@@ -105,9 +83,9 @@ foreach tap [$block getInsts] {
 set gated [clock_sinks [$block findNet clock_ring_gates]]
 set plain [clock_sinks [$block findNet clock_ring_flops]]
 if {[mean_arrival $gated] > [mean_arrival $plain]} {
-  set added [add_delay [$block findInst clock_ring_flops] $plain [mean_arrival $gated]]
+  set added [add_delay [$block findInst clock_ring_flops] A $plain [mean_arrival $gated] 10 24]
 } else {
-  set added [add_delay [$block findInst clock_ring_gates] $gated [mean_arrival $plain]]
+  set added [add_delay [$block findInst clock_ring_gates] A $gated [mean_arrival $plain] 10 24]
 }
 puts [format "balance: ring registers, %d gated at %.1f ps, %d ungated at %.1f ps, %d delay buffers" \
   [llength $gated] [mean_arrival $gated] [llength $plain] [mean_arrival $plain] $added]
@@ -131,7 +109,7 @@ set pin_target [tcl::mathfunc::max {*}[lmap {pair entry} $pin_stages {mean_arriv
 dict for {pair entry} $pin_stages {
   lassign $entry stage pins
   set before [mean_arrival $pins]
-  set added [add_delay $stage $pins $pin_target]
+  set added [add_delay $stage A $pins $pin_target 10 24]
   puts [format "balance: tile %d ring_clk pin from %.1f to %.1f ps (target %.1f), %d delay buffers" $pair \
     $before [mean_arrival $pins] $pin_target $added]
 }
@@ -139,7 +117,7 @@ set ring_target [expr {$pin_target + $::env(TILE_RING_INSERTION_PS)}]
 foreach tap {clock_ring_gates clock_ring_flops} {
   set sinks [clock_sinks [$block findNet $tap]]
   set before [mean_arrival $sinks]
-  set added [add_delay [$block findInst $tap] $sinks $ring_target]
+  set added [add_delay [$block findInst $tap] A $sinks $ring_target 10 24]
   puts [format "balance: %s from %.1f to %.1f ps (target %.1f), %d delay buffers" $tap $before \
     [mean_arrival $sinks] $ring_target $added]
 }
@@ -151,7 +129,7 @@ global_connect
 # on. The tree builder and the delay buffers connect to them, so they are
 # held only now.
 foreach net [$block getNets] {
-  if {[regexp {^clock_(trunk|root|branch|row|pin|feed|tap|ring|mux)} [$net getName]]} {
+  if {[regexp {^clock_(trunk|root|middle|branch|row|pin|feed|tap|trim|ring|mux)} [$net getName]]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         [$iterm getInst] setDoNotTouch 1

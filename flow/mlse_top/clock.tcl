@@ -114,9 +114,18 @@ set root [tree_buffer clock_root $buffer [expr {$centre_x + 1.0}] $root_y]
 set root_net [tree_net clock_root]
 [$root findITerm Y] connect $root_net
 lappend tree_nets $root_net
+# Each arm from the root to a branch has a repeater at its middle, so that
+# the two arms' wires are short and equal. As one 147 um wire, the upper arm
+# read 12 ps slower than the lower one after extraction (run 5), from the
+# wires beside it.
 foreach {half node_y rows} [list lower $lower_node {0 1} upper $upper_node {2 3}] {
+  set middle [tree_buffer clock_middle_$half $buffer [expr {$centre_x - 2.5}] [expr {($root_y + $node_y) / 2}]]
+  [$middle findITerm A] connect $root_net
+  set middle_net [tree_net clock_middle_$half]
+  [$middle findITerm Y] connect $middle_net
+  lappend tree_nets $middle_net
   set branch [tree_buffer clock_branch_$half $buffer [expr {$centre_x + 1.0}] $node_y]
-  [$branch findITerm A] connect $root_net
+  [$branch findITerm A] connect $middle_net
   set branch_net [tree_net clock_branch_$half]
   [$branch findITerm Y] connect $branch_net
   lappend tree_nets $branch_net
@@ -285,5 +294,6 @@ foreach inst [$block getInsts] {
   }
 }
 set ::env(CTS_ARGS) [list -clk_nets [join $built " "] -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -apply_ndr none]
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -apply_ndr none]
 set_wire_rc -clock -layer M6

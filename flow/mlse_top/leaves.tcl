@@ -1,7 +1,6 @@
 # The tree builder leaves some leaf nets reaching flops far from their
 # buffer: one of the ring registers' spanned 178 um and gave 171 ps of clock
-# slew against 60 ps. Far flops of a leaf net get a buffer at the middle of
-# their group.
+# slew against 60 ps. Far flops of a leaf net get a buffer of their own.
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -57,9 +56,11 @@ proc split_far_leaves {reach_um group_um} {
         set sum_x [expr {$sum_x + [lindex $entry 1]}]
         set sum_y [expr {$sum_y + [lindex $entry 2]}]
       }
+      # halfway between the driver and the group, so that neither net is long
       set name clock_leaf_$split
       set buffer [odb::dbInst_create $block $leaf_buffer $name]
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setLocation [expr {($driver_x + $sum_x / [llength $group]) / 2}] \
+        [expr {($driver_y + $sum_y / [llength $group]) / 2}]
       $buffer setPlacementStatus PLACED
       set leaf [odb::dbNet_create $block ${name}_net]
       $leaf setSigType CLOCK
@@ -75,4 +76,39 @@ proc split_far_leaves {reach_um group_um} {
     }
   }
   return $split
+}
+
+# A chain of $count delay buffers at the sinks' centre, between their net
+# and the sinks. Called again on the same sinks, it lengthens the chain.
+proc delay_chain {name sinks count} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  set driven [[lindex $sinks 0] getNet]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set index 0
+    while {[$block findInst ${name}_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $cell ${name}_$index]
+    $buffer setLocation $x [expr {$y + 270 * ($stage % 3 - 1)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm Y] connect $output
+    set driven $output
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $driven
+  }
 }

@@ -5,7 +5,10 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 
-repair_design_helper
+# Repeaters at most 100 um apart: the sample and coefficient nets up the
+# central channel spanned up to 285 um, and one buffer at their middle left
+# 0.468 ns of slew at sign-off against 0.32 (run 5).
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

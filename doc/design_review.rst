@@ -154,3 +154,13 @@ runs are named as ``+test=NAME`` at the tile (T) or the top (P).
      - serious
      - The rule keeps double spacing at the default width.
      - top routing markers, sign-off DRC of the top
+   * - R21
+     - With one feed point on each M9 strap under a bump, and M8 and M9
+       straps of 1.6 um at 8 um, the current of each point runs along one
+       strap before M8 spreads it, and the top's VDD drop reads 2.21%
+       against its 2.0% share (top run 5).
+     - serious
+     - M8 and M9 straps of 1.8 um at 6 um (the layers allow 2.0 um), and feed
+       points 3.2 um apart along each strap that lies under the 16 um pad,
+       where the pad contacts it.
+     - sign-off ir of the top, ``tests/targets`` ir, ``make top-grid-drop``

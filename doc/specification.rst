@@ -817,7 +817,9 @@ straps whose shapes are the tile's power pins. The top grid has vertical M7
 straps over the tiles that land on the tile M6 pins, and wide M8 and M9 straps
 that carry power only. Bumps sit at 48 um pitch over the whole outline,
 alternating VDD and VSS, the first at (24, 24) um, each a 16 um pad fed on the
-M9 straps under it.
+M9 straps under it. M8 and M9 straps are 1.8 um wide at 6 um pitch, so that
+two straps of each net lie wholly under every pad, and the pad's feed points
+stand 3.2 um apart along them.
 
 The drop limit is 3% per rail at 1.25 times the peak workload's power, which
 is 2.4% at the workload's own power. The tile takes 0.4% and the top 2.0%,

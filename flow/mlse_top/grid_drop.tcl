@@ -1,89 +1,135 @@
-# Static drop of the bare top grid, before the tiles exist: a uniform load of
-# 1.5 W/mm2 over the die at the typical 0.7 V, fed from the bumps. Each tile
-# draws its area's share at its M6 pins, and the rest of the die draws its
-# share spread over the tap and end cells of the strips and channels.
+# Static drop of the top grid on the floorplan, fed at the feed points of
+# signoff/mlse_top.toml, with each tile at its signed-off power, an estimate
+# for the grid's design before there is a routed top to sign off.
 set database $::env(GRID_DATABASE)
 set report $::env(GRID_REPORT)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set density 1.5
+set sources_file [expr {[info exists ::env(GRID_SOURCES)] ? $::env(GRID_SOURCES) :
+  [file join [file dirname [info script]] .. .. signoff mlse_top.toml]}]
 set supply 0.7
 
-define_corners typical
-foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*] {
-  read_liberty -corner typical $file
-}
-read_liberty -corner typical $::env(TILE_VIEWS)/mlse_tile.slow.lib
 read_db $database
-source $platform/setRC.tcl
-# the platform gives M8 and M9 no resistance
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# bare grid: tiles, taps and end cells only
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set tiles {}
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# The platform gives M8 and M9 no resistance, and signoff takes M7's
+# 0.4 ohm a square for them. It is set on the layers directly, because
+# set_layer_rc -resistance 0.01 left 4e-10 ohm a square in a session
+# without Liberty files.
+set sheet [[$tech findLayer M7] getResistance]
+foreach layer {M8 M9} {
+  [$tech findLayer $layer] setResistance $sheet
+}
+
+# Loads at the workload power of the top's sign-off run 5: 37.47 mW a tile,
+# and 4.86 mW of the top's own cells, spread over its tap and end cells
+# because the floorplan has them unplaced.
+set tile_watts 0.0375
+set top_watts 0.0049
+set tiles 0
 set taps {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "mlse_tile"} {
-    lappend tiles $inst
-  } elseif {[string match TAPCELL* $master]} {
+  if {[[$inst getMaster] getName] eq "mlse_tile"} {
+    incr tiles
+    set_pdnsim_inst_power -inst [$inst getName] -power $tile_watts
+  } elseif {[$inst isPlaced]} {
     lappend taps $inst
   } else {
     odb::dbInst_destroy $inst
   }
 }
-
-set die [$block getDieArea]
-set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
-set tile_area 0.0
-foreach tile $tiles {
-  set box [$tile getBBox]
-  set area [expr {double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
-  set tile_area [expr {$tile_area + $area}]
-  set_pdnsim_inst_power -inst [$tile getName] -power [expr {$density * $area * 1e-6}]
-}
-set tap_power [expr {$density * ($die_area - $tile_area) * 1e-6 / [llength $taps]}]
 foreach tap $taps {
-  set_pdnsim_inst_power -inst [$tap getName] -power $tap_power
-}
-set total [expr {$density * $die_area * 1e-3}]
-
-# Bumps at 48 um pitch from (24, 24) um, VDD where the row and column
-# indices add to an even number, each a 16 um pad on the M9 straps under it.
-set sources {VDD {} VSS {}}
-for {set column 0} {24 + 48 * $column < [$die dx] / $dbu} {incr column} {
-  for {set row 0} {24 + 48 * $row < [$die dy] / $dbu} {incr row} {
-    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    dict lappend sources $net [list [expr {24 + 48 * $column}] [expr {24 + 48 * $row}]]
-  }
+  set_pdnsim_inst_power -inst [$tap getName] -power [expr {$top_watts / [llength $taps]}]
 }
 
+# feed points, each a strap-wide square on the M9 strap of its net under it
+set stream [open $sources_file]
+set text [read $stream]
+close $stream
+file mkdir [file dirname $report]
 set out [open $report w]
-puts $out [format "die %.0f um2, tiles %.0f um2, load %.1f mW at %.2f V, %d tap and end cells" \
-  $die_area $tile_area $total $supply [llength $taps]]
+puts $out [format "tiles %d at %.1f mW, top cells %.1f mW over %d tap and end cells, %.2f V, sources from %s" \
+  $tiles [expr {$tile_watts * 1e3}] [expr {$top_watts * 1e3}] \
+  [llength $taps] $supply $sources_file]
 foreach net {VDD VSS} {
+  if {![regexp "sources\\.$net = \\\[(.*?)\\n\\\]" $text -> list]} {
+    error "grid_drop: no sources.$net in $sources_file"
+  }
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  set boxes {}
+  foreach {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list] {
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set box {}
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1} {
+        set half [expr {($x1 - $x0) / 2}]
+        set box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        break
+      }
+    }
+    if {$box eq ""} {
+      error "grid_drop: the $net source at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) um is on no M9 strap of $net: run make top-bump-sources"
+    }
+    lappend boxes $box
+  }
+  if {[llength $boxes] == 0} {
+    error "grid_drop: sources.$net in $sources_file lists no M9 point"
+  }
+
+  # The solver feeds a net at its pins, so the sources become its only pin.
+  set net_object [$block findNet $net]
+  foreach term [$net_object getBTerms] {
+    foreach pin [$term getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set term [lindex [$net_object getBTerms] 0]
+  if {$term eq ""} {
+    set term [odb::dbBTerm_create $net_object ${net}_bumps]
+  }
+  set pin [odb::dbBPin_create $term]
+  foreach box $boxes {
+    odb::dbBox_create $pin [$tech findLayer M9] {*}$box
+  }
+  $pin setPlacementStatus FIRM
+
   set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   set_pdnsim_net_voltage -net $net -voltage $voltage
-  set file [file rootname $report].$net.vsrc
-  set vsrc [open $file w]
-  foreach bump [dict get $sources $net] {
-    puts $vsrc [format "%.3f, %.3f, 16.0, %.3f" {*}$bump $voltage]
-  }
-  close $vsrc
-  analyze_power_grid -net $net -corner typical -vsrc $file \
-    -voltage_file [file rootname $report].$net.voltage.csv
+  set voltages [file rootname $report].$net.voltage.csv
+  file delete $voltages
+  analyze_power_grid -net $net -voltage_file $voltages
+
   set worst 0.0
-  set csv [open [file rootname $report].$net.voltage.csv]
+  set at_tiles {}
+  set csv [open $voltages]
   gets $csv
   while {[gets $csv line] >= 0} {
-    set value [lindex [split $line ,] end]
-    set worst [expr {max($worst, abs($value - $voltage))}]
+    set fields [split $line ,]
+    set drop [expr {abs([lindex $fields end] - $voltage)}]
+    set worst [expr {max($worst, $drop)}]
+    set name [string map {\\ {}} [lindex $fields 0]]
+    if {[regexp {^pair_tile\[(\d)\]\.tile$} $name -> pair]} {
+      dict set at_tiles $pair $drop
+    }
   }
   close $csv
-  puts $out [format "%s: %d bumps, worst drop %.2f mV, %.2f%% of %.2f V" $net \
-    [llength [dict get $sources $net]] [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $supply]
+  if {[dict size $at_tiles] != $tiles} {
+    error "grid_drop: $voltages has [dict size $at_tiles] rows for $tiles tiles"
+  }
+  puts $out [format "%s: %d sources, worst drop %.2f mV, %.2f%% of %.2f V" $net [llength $boxes] \
+    [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $supply]
+  foreach pair [lsort -integer [dict keys $at_tiles]] {
+    puts $out [format "  tile %d: %.2f mV" $pair [expr {[dict get $at_tiles $pair] * 1e3}]]
+  }
 }
 close $out
 puts [exec cat $report]

@@ -153,3 +153,11 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 0 markers
      - 1,359 cells
+   * - :doc:`mlse_tile_gate_balance`, delay ahead of the early gates
+     - sign-off, SIGNOFF PASS
+     - +67.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,949 cells

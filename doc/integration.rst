@@ -2,9 +2,15 @@
 Integration notes
 =================
 
-Linz-MLSE is delivered as one hard macro, ``mlse_top``, which contains the
-eight hardened ``mlse_tile`` copies. These notes are for the team that places
-it on the gateway die and writes its driver software.
+Linz-MLSE is the joint two-carrier MLSE detector of the gateway receiver.
+Each of its eight tiles separates a QPSK wanted carrier from an overlapping
+8PSK interferer at one joint symbol per cycle of an 850 MHz clock, and the
+top packs their 6-bit LLRs onto two valid-only streams for the wanted and
+interferer decoders. It is delivered as one hard block, ``mlse_top``, of
+336 x 624 um in ASAP7, which contains eight copies of the hardened tile
+``mlse_tile``. The block is not signed off (see Open items), and every figure
+below names the run that measured it. "Top run 4" and "top run 5" are the
+two runs of the run record *Top second route*.
 
 Views
 =====
@@ -38,50 +44,553 @@ are built first, because the top is placed and timed with them.
      - tile, top
      - ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
 
-Clocks and resets
+Ports and budgets
 =================
 
-``clk`` enters at the southwest corner of the die from the PLL beside the
-channelizer. The top's tree is balanced for an insertion of at most 590 ps
-and a skew of at most 100 ps over every flop, so that the decoders across
-the die can be balanced against it. ``ring_clk`` is a 10 ns clock from the
-host interface, with no phase relation to ``clk``.
+The block has two modes, ``func`` and ``shift``, and is timed in both.
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and every output
+into a load of 4 fF. Input and output delays count from the mean arrival of
+their clock at the block's own port registers, not from the clock pin, and
+all minimum delays are 0 ps. The ports and registers themselves are specified
+in the interface specification.
 
-Both resets are asynchronous at the pins and synchronized inside. Either can
-be applied alone. A core reset keeps the coefficients and the ring
-registers, and the tiles resume with the control that their registers read.
-A ring reset returns the registers to their defaults and sends the default
-control to every tile, but leaves the coefficient sets in use.
+.. list-table::
+   :header-rows: 1
 
-Bring-up sequence
-=================
+   * - Interface
+     - Ports
+     - Direction
+     - Clock
+     - ``func``
+     - ``shift``
+   * - core clock
+     - ``clk``
+     - in
+     -
+     - 1,176 ps period
+     - 10 ns period
+   * - samples from the channelizer
+     - ``smp_vld``, ``smp_i[63:0]``, ``smp_q[63:0]``
+     - in
+     - ``clk``
+     - 410 ps input delay (35% of the period)
+     - 410 ps input delay
+   * - LLRs to the decoders
+     - ``llrw_vld``, ``llrw[95:0]``, ``llri_vld``, ``llri[143:0]``
+     - out
+     - ``clk``
+     - 650 ps output delay (55% of the period)
+     - 650 ps output delay
+   * - ring clock
+     - ``ring_clk``
+     - in
+     -
+     - 10 ns period, asynchronous to ``clk``
+     - held low
+   * - configuration ring
+     - ``ring_in[27:0]``, ``ring_out[27:0]``
+     - in, out
+     - ``ring_clk`` (``clk`` in ``shift``)
+     - 4 ns each way (40% of the period)
+     - 4 ns each way
+   * - resets
+     - ``rst_n``, ``ring_rst_n``
+     - in
+     - asynchronous
+     - pin to first synchronizer stage within 1,176 ps, no hold check
+     - within 10 ns, no hold check
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - both held at 0
+     - both held at 1
+   * - scan
+     - ``scan_in[42:0]``, ``scan_out[42:0]``
+     - in, out
+     - ``clk``, with the ring chains on ``ring_clk`` in ``func``
+     - 392 ps each way (a third of the period)
+     - 4 ns each way
 
-1. Apply both resets for at least 8 cycles of each clock and release them.
-2. For each pair, write its three ``COEF`` words and its share of a
-   ``COEF_D`` word, then write ``COMMIT`` with the pair number and poll
-   ``STATUS`` until ``pending`` reads 0 before the next commit.
-3. Write each tile's ``CONTROL`` with the enable and the LLR scale for its
-   noise level. A refused write (``ack`` clear on its return) is repeated.
-4. Start the sample stream. LLRs follow ``WINDOW_DEPTH`` + 13 cycles later.
+In ``func`` the scan ports carry no data, but they keep a third of the
+period on each side so that the paths to and from the tiles' scan pins stay
+timed. The ring chains are bits 4, 9, 14, 19, 24, 29, 34, 39 and 42. The
+reset bound covers only the path inside the block. ``test_mode`` and
+``scan_en`` are not timed.
 
-A word that returns on ``ring_out`` with ``ack`` clear was refused, or
-addressed past the last stop. Its hop count on return tells which.
+Pin positions
+-------------
 
-Scan
-====
+The pins lie on the die edge, west and east on M4 and south on M5, each
+0.192 x 0.024 um. The positions below are pin centres in top run 5, and the
+LEF abstract gives each pin exactly. Row r holds pairs 2r and 2r + 1.
 
-The top has 43 chains on ``scan_in`` and ``scan_out``: five per tile and
-three of the top's own. In ``shift`` mode ``test_mode`` and ``scan_en`` are
-1 and every chain shifts on ``clk`` at up to 100 MHz, the ring domain
-included through the test clock mux. Chain lengths and the number of
-inverting flops on each are written by the stitching step to
-``build/LEVEL/reports/scan_chains.rpt``.
+.. list-table::
+   :header-rows: 1
 
-Power
+   * - Pins
+     - Edge
+     - Position (um)
+   * - ``clk``
+     - south
+     - x = 1.98
+   * - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``test_mode``, ``scan_en``
+     - south
+     - x = 2.99, 3.52, 4.00, 4.52, 5.00
+   * - ``ring_in[27:0]``
+     - south
+     - x = 5.48 to 19.02
+   * - ``scan_in[42:40]``, ``scan_out[42:40]``
+     - south
+     - x = 19.50 to 22.00
+   * - samples of row r
+     - west
+     - y = 25.84 to 136.43 in row 0, and 146.88 um higher for each further
+       row
+   * - LLRs of row r
+     - east
+     - the same heights as the samples of the row
+   * - ``smp_vld``
+     - west
+     - y = 301.45
+   * - ``llrw_vld``, ``llri_vld``
+     - east
+     - y = 300.92, 301.93
+   * - scan chains of tiles 0 and 1
+     - south
+     - x = 97.12 to 148.43 and 244.00 to 295.31
+   * - scan chains of tiles 2 and 3, 4 and 5, 6 and 7
+     - west
+     - y = 146.22 to 162.88, 293.10 to 309.76, 439.98 to 446.75
+   * - ``ring_out[27:0]``
+     - west
+     - y = 447.08 to 456.64
+
+Clock
 =====
 
-VDD and VSS come from the package's bump array at 48 um pitch, alternating,
-with the first bump at (24, 24) um. The die is a multiple of 48 um on each
-side, so the array covers it evenly. M8 and M9 carry power only. The static
-drop limit is 3% per rail at 1.25 times the peak workload's power, shared
-0.4% to the tile and 2.0% to the top.
+``clk`` enters at the southwest corner, on the south edge 1.98 um from the
+west edge, from the PLL beside the channelizer. A trunk runs to the centre of
+the tile array, and an H-tree of equal branches reaches the eight tile clock
+pins, which sit at the centre of each tile's south edge. The trunk and the
+H-tree are routed with double spacing on M5 to M7. The top's own flops
+hang on taps whose delay matches the tile insertion. ``ring_clk`` enters on
+the south edge 4.00 um from the west edge and drives the ring domain through
+the test clock mux.
+
+The insertion delay and skew of ``clk`` over every flop of its domain are
+read from the ``clk`` pin in flat timing of the eight tiles and the top,
+with extracted parasitics and without derates. The limits are 590 ps of
+insertion and 100 ps of skew at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - insertion
+     - 520.4 ps
+     - 436.3 ps
+     - 394.3 ps
+     - top run 4
+   * - skew
+     - 111.1 ps
+     - 102.1 ps
+     - 99.2 ps
+     - top run 4
+   * - insertion
+     - 529.2 ps
+     - 444.1 ps
+     - 399.6 ps
+     - top run 5
+   * - skew
+     - 112.8 ps
+     - 103.1 ps
+     - 98.0 ps
+     - top run 5
+
+The decoders and the channelizer are balanced against the clock at the
+block's port registers, because the port budgets count from there. Sign-off
+of top run 5 gives the number of those registers, their mean arrival and the
+largest distance of one of them from that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and mode
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``clk`` in ``func``
+     - 373
+     - 459.9 ps, within 31.2 ps
+     - 379.5 ps, within 28.5 ps
+     - 337.9 ps, within 26.6 ps
+   * - ``clk`` in ``shift``
+     - 912
+     - 463.1 ps, within 28.0 ps
+     - 370.7 ps, within 37.3 ps
+     - 322.2 ps, within 42.4 ps
+   * - ``ring_clk`` in ``func``
+     - 539
+     - 430.7 ps, within 15.8 ps
+     - 329.4 ps, within 11.3 ps
+     - 275.3 ps, within 10.6 ps
+
+Top runs 4 and 5 contain the tile of the run record *Tile second route*,
+whose own skew is 49.6 ps at SS. The tile of the run record *Tile: delay
+ahead of the early gates* brings it to 27.7 ps with 222.7 ps from its clock
+pin to its latest flop, but the top has not yet been built on that tile, so
+none of the figures above include the change.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the pins. Each is synchronized by two flops in
+its own domain, registered once more for each tile and for the top's own
+logic, and used as a synchronous reset, so both clocks must run while a reset
+is low. The ring domain runs on ``ring_clk`` in ``func`` and on ``clk`` in
+``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Acts
+     - Outputs known after
+   * - ``rst_n``
+     - on the tiles' ``rst_n`` pins 3 ``clk`` cycles after it is sampled
+     - 7 ``clk`` edges with ``rst_n`` low (``llrw_vld``, ``llri_vld``)
+   * - ``ring_rst_n``
+     - in every stop from the fourth ``ring_clk`` cycle after it is sampled
+     - 5 ring clock edges with ``ring_rst_n`` low (``ring_out`` valid and
+       ack bits)
+
+The outputs are those that the four-state reset simulation holds to known
+values, and it passes on the netlist of top run 5 with these counts.
+
+Either reset can be applied alone, at any time and in either order. A core
+reset alone clears the pipelines, the path metrics, the output valids and the
+tiles' copies of their control, and drops the symbols that have not yet left.
+It keeps the ring registers, the coefficient sets in use and a pending
+commit, which is carried out after the reset, and the ring then sends each
+tile the control that its register holds. A ring reset alone returns the ring
+registers to their defaults and sends the default control to every tile, so
+the host writes ``CONTROL`` again afterwards. It drops the ring words in
+flight and clears a pending commit, which is then carried out only if the
+core side had already taken it. The coefficient sets in use and the core
+pipeline are kept. The interface specification, section Order of
+events, gives the outcome of each request that meets a reset.
+
+At power-up, both resets are held low together for at least 8 cycles of each
+clock with both clocks running, ``test_mode`` and ``scan_en`` at 0, and are
+then released in either order. No sample is accepted until each tile has
+received its control again, which takes at most 16 ``ring_clk`` cycles once
+both domains have left reset. A word on ``ring_in`` is dropped up to the third
+``ring_clk`` cycle after the edge that first samples ``ring_rst_n`` high.
+
+Programming
+===========
+
+The configuration ring carries 28-bit words from ``ring_in`` through the
+top's stop (stop 0) and tiles 0 to 7 (stops 1 to 8) to ``ring_out``, one
+``ring_clk`` cycle a stop, so a word leaves 9 cycles after it enters. A word
+names its target by a hop count equal to the stop number and a 5-bit register
+address. The word layout and the registers are given in the interface
+specification, sections Ring word, Tile registers and Top registers.
+
+After the resets, the host programs the block as follows:
+
+#. For each pair p, write ``COEF_A``, ``COEF_B`` and ``COEF_C`` at addresses
+   3p to 3p + 2 of stop 0, and ``COEF_D`` at address 24 + q, where q is p / 2
+   rounded down. ``COEF_D`` holds ``h1i`` of pair 2q in bits [7:0] and of
+   pair 2q + 1 in bits [15:8], so both bytes are written.
+#. Write ``COMMIT`` (address 28) with p in bits [2:0], and read ``STATUS``
+   (address 29) until ``pending`` reads 0 before the next commit. The seven
+   bytes reach tile p as one set, and ``pending`` clears at most 24
+   ``ring_clk`` cycles after the write while the core domain is out of reset.
+   Writes of ``COMMIT`` and of the ``COEF`` registers are refused while
+   ``pending`` is set.
+#. Write each tile's ``CONTROL`` (address 0 of stop p + 1) with ``enable`` in
+   bit 0 and the LLR scale g in bits [15:8], where
+   :math:`g = 2048/\sigma^2` for a noise variance of :math:`\sigma^2`
+   squared sample LSBs per axis. The defaults are ``enable`` 1 and g = 16.
+   A new value takes effect in the core domain at most 16 ``ring_clk``
+   cycles later, and the tile's ``STATUS`` (address 1) shows the control in
+   use.
+#. Start the samples. ``smp_vld`` qualifies all eight pairs in the same
+   cycle, and the LLRs of a sample on the pins in cycle c leave the pins in
+   cycle c + ``WINDOW_DEPTH`` + 13. With the window depth of 12 that is 25
+   cycles, as the testbench measured in the sign-off of top run 5.
+
+Every pair must be committed, or its tile disabled, before the samples start,
+because the tiles' coefficient registers have no reset and hold unknown
+values from power-up. A disabled tile accepts no samples and its LLR fields
+read zero.
+
+A write that meets a busy handshake is refused, leaves the register unchanged
+and returns on ``ring_out`` with ``ack`` clear, and the host repeats it. A
+word addressed past the last stop (a hop count of 9 or more) also returns
+with ``ack`` clear. The hop count on return tells the two apart, because every
+stop decrements it modulo 16. A word for stop h returns with h + 7 (7 to 15),
+and a word addressed past the last stop returns with 0 to 6.
+
+Supply
+======
+
+Bump map
+--------
+
+VDD and VSS come from the package's bump array over the whole outline. M8
+and M9 carry power only, as straps 1.8 um wide at 6 um pitch, and the M9
+straps under each pad are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pitch
+     - 48 um in x and y
+   * - first bump
+     - (24, 24) um, VDD
+   * - array
+     - 7 columns at x = 24 to 312 um and 13 rows at y = 24 to 600 um, 91
+       bumps
+   * - nets
+     - VDD where the column and row indices add to an even number and VSS
+       where they add to an odd one, so the nets alternate along rows and
+       columns (46 VDD and 45 VSS bumps)
+   * - pad
+     - 16 um
+   * - feed points
+     - the two M9 straps of the pad's net that lie wholly under each pad, each
+       fed at five points 3.2 um apart (460 VDD and 450 VSS points)
+
+Power
+-----
+
+Peak power is that of the testbench workload, all eight tiles at full rate
+on the low-SNR random stream, at the typical corner (0.70 V). The activity
+comes from a simulation without cell delays, so glitch power is not included.
+At 0.70 V the block's 304.6 mW is a current of about 435 mA in each rail. The
+drop limit is set at 1.25 times that power, 380.8 mW or about 544 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Run
+   * - one tile
+     - 37.5 mW
+     - tile run of *Tile: delay ahead of the early gates* (37.5 mW also in
+       *Tile second route*)
+   * - eight tiles
+     - 299.8 mW (37.47 mW each)
+     - top run 5 sign-off
+   * - the top's own cells
+     - 4.9 mW
+     - top run 5 sign-off
+   * - block
+     - 304.6 mW
+     - top run 5 sign-off
+
+Static drop
+-----------
+
+The drop limit is 3% of the supply per rail at 1.25 times peak power, which
+is 2.4% at the workload's own power. The tile takes 0.4% and the top 2.0%,
+because the drops of the two levels add at each tile placement. Each
+placement's drop is 1.25 times the sum of the top's drop at that tile's
+supply pins and the tile's own worst drop, as a share of 0.70 V.
+
+In sign-off of top run 5, the top's worst drop is 2.21% on VDD (15.49 mV at
+tile 0), over its 2.0% share, and 1.74% on VSS (12.2 mV at tile 3). The
+tile's own worst drops are 2.10 mV on VDD and 0.347% (2.43 mV) on VSS, in
+the tile run of *Tile second route*, which is the tile that top run 5
+contains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Top's VDD drop at the tile
+     - Top's VSS drop at the tile
+     - VDD drop of the placement
+   * - 0
+     - 15.49 mV
+     - 11.94 mV
+     - 3.14%
+   * - 1
+     - 15.09 mV
+     - 11.96 mV
+     - 3.07%
+   * - 2
+     - 15.36 mV
+     - 12.01 mV
+     - 3.12%
+   * - 3
+     - 15.39 mV
+     - 12.16 mV
+     - 3.12%
+   * - 4
+     - 15.36 mV
+     - 11.98 mV
+     - 3.12%
+   * - 5
+     - 15.08 mV
+     - 12.04 mV
+     - 3.07%
+   * - 6
+     - 14.07 mV
+     - 11.48 mV
+     - 2.89%
+   * - 7
+     - 14.10 mV
+     - 11.61 mV
+     - 2.89%
+
+The VDD drop of tiles 0 to 5 is over the 3% limit in top run 5. The VSS drop
+of the placements lies between 2.48% and 2.60% and passes. Top run 5 was
+built with an earlier grid, whose M8 and M9 straps were 1.6 um wide at 8 um
+pitch with one feed point on each strap under a pad. The grid described above
+replaced it and has not yet been measured on a routed top.
+
+Layers
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use in the block
+   * - M1, M2
+     - power rails of the cell rows, and signals on M2
+   * - M3 to M6
+     - signals, power straps on M5 and M6, and the block's pins (M4 west and
+       east, M5 south)
+   * - M7
+     - the top's signals and power straps at 4.32 um pitch over the whole
+       die, which land on the tiles' M6 power pins
+   * - M8, M9
+     - power only, over the whole die
+
+In top run 5 the router used M2 to M7 for the top's signals, with 1.1 mm of
+its 283.6 mm of signal wire on M7, and sign-off found no signal net above M7.
+Because the block fills M1 to M7 with its cell rails, signals and grid and
+M8 and M9 with its power grid across the whole outline, no layer is left for
+wiring of the chip over it, and chip-level wires route around the block.
+
+Test
+====
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and ``ring_clk`` is
+held low. The test clock mux then drives the ring domain from ``clk``, so
+every chain shifts on ``clk`` at up to 100 MHz. Every flop is a mux-D scan
+flop with an inverting output, so some chains invert, as listed below.
+
+The test clock mux is a plain AND-OR cell, so ``test_mode`` must change only
+while ``clk`` and ``ring_clk`` are both stopped low, to avoid a glitch on the
+ring domain's clock. Shifting leaves arbitrary values in the flops, so both
+resets and a commit of each pair follow a return to ``func``.
+
+The block has 43 chains, each on its own pair of ports. Tile p has chains
+5p to 5p + 4, and the top's own logic has chains 40 to 42. No chain crosses a
+tile boundary. The lengths and inversions below are from the trace of the
+scan shift simulation on the netlist of top run 5, which flushed all chains
+in 1,834 shift cycles with no compared bit wrong. The chains hold
+58,434 flops, and a full load takes 1,770 shift cycles (17.7 us at 100 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Domain
+     - Length
+     - Inverts
+   * - 5p, for tile p = 0 to 7
+     - ``scan_in[5p]``, ``scan_out[5p]``
+     - core
+     - 1,767
+     - yes
+   * - 5p + 1
+     - ``scan_in[5p+1]``, ``scan_out[5p+1]``
+     - core
+     - 1,770
+     - no
+   * - 5p + 2
+     - ``scan_in[5p+2]``, ``scan_out[5p+2]``
+     - core
+     - 1,768
+     - no
+   * - 5p + 3
+     - ``scan_in[5p+3]``, ``scan_out[5p+3]``
+     - core
+     - 1,768
+     - no
+   * - 5p + 4
+     - ``scan_in[5p+4]``, ``scan_out[5p+4]``
+     - ring
+     - 57
+     - yes
+   * - 40
+     - ``scan_in[40]``, ``scan_out[40]``
+     - core
+     - 420
+     - no
+   * - 41
+     - ``scan_in[41]``, ``scan_out[41]``
+     - core
+     - 419
+     - yes
+   * - 42
+     - ``scan_in[42]``, ``scan_out[42]``
+     - ring
+     - 555
+     - yes
+
+Only the shift path is timed and simulated. Capture is neither constrained
+nor simulated, and test coverage has not been measured.
+
+Open items
+==========
+
+The block misses these targets in the runs named. A later top run will
+replace the figures of this document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - hold at FF
+     - -9.9 ps on 8 endpoints in ``shift`` (``smp_q[47]`` into
+       ``samples.captured_q[47]``), -0.5 ps on one scan path in ``func``
+     - top run 5 sign-off
+   * - slew over 0.32 ns at SS
+     - 9 pins, worst 0.468 ns
+     - top run 5 sign-off
+   * - clock slew over 60 ps at TT
+     - 6 of the top's flops, worst 74.6 ps
+     - top run 5 sign-off
+   * - skew over every flop of ``clk``
+     - 112.8 ps at SS and 103.1 ps at TT against 100 ps
+     - top run 5
+   * - static drop
+     - VDD 2.21% against the top's 2.0%, and 3.07 to 3.14% at tiles 0 to 5
+       against 3%
+     - top run 5
+   * - flat hold at FF
+     - -16.6 ps in both modes on the top's sample scan path
+     - top run 4, not run on top run 5
+   * - DRC
+     - passed on the 429 of the die's 2,142 windows that sign-off checked
+     - top run 4, not run on top run 5

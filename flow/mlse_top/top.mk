@@ -139,3 +139,15 @@ top-clock-report: $(call stamps,mlse_top)/final.done
 	    $(top_pinning) openroad -no_init -exit -no_splash -threads 1 flow/mlse_top/report_clock.tcl \
 	    | grep "^$$corner:" || exit 1; \
 	done | tee build/mlse_top/reports/clock_arrivals.rpt
+
+# the routed die: the tiles' units, the top's own logic by module, the clock
+# tree's cells and the trunk and H-tree
+top_picture_groups := frontend branch_metrics acs window llr ring samples bank loader packer logic clock trunk
+.PHONY: top-die-picture
+top-die-picture: $(call stamps,mlse_top)/final.done $(call stamps,mlse_tile)/final.done
+	PICTURE_DATABASE=build/mlse_tile/results/6_final.odb PICTURE_BOXES=build/mlse_tile/reports/final_boxes.txt \
+	  $(top_pinning) openroad -no_init -exit -no_splash flow/lib/picture.tcl
+	PICTURE_DATABASE=build/mlse_top/results/6_final.odb PICTURE_BOXES=build/mlse_top/reports/die_boxes.txt \
+	  $(top_pinning) openroad -no_init -exit -no_splash flow/mlse_top/die_picture.tcl
+	$(PYTHON_EXE) flow/lib/picture.py build/mlse_top/reports/die_boxes.txt build/mlse_top/reports/die.png \
+	  "$(top_picture_groups)" build/mlse_tile/reports/final_boxes.txt

@@ -178,3 +178,4 @@ signoff:
 	bash tests/run_signoff.sh
 
 include flow/mlse_top/top.mk
+include flow/lib/eco.mk

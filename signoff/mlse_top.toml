@@ -10,8 +10,8 @@ tile_views = "build/mlse_tile/views"
 
 [files]
 synth = "build/mlse_top/results/1_2_yosys.v"
-odb = "build/mlse_top/results/6_final.odb"
-gds = "build/mlse_top/results/6_final.gds"
+odb = "build/mlse_top/eco/results/6_final.odb"
+gds = "build/mlse_top/eco/results/6_final.gds"
 
 [[macro]]
 name = "mlse_tile"

@@ -20,7 +20,7 @@ check tile-signoff verdict PASS signoff run signoff/mlse_tile.toml "${record[@]}
 check tile-utilization make tile-check-final
 
 # top, on the tile's views and GDS
-check top-build make top-final
+check top-build make top-eco
 check top-signoff verdict PASS signoff run signoff/mlse_top.toml "${record[@]}"
 check top-clock make top-clock-report
 

@@ -132,10 +132,10 @@ top-early: $(call stamps,mlse_top)/place.done
 
 # clock arrivals of the routed top at each corner, one corner a session
 .PHONY: top-clock-report
-top-clock-report: $(call stamps,mlse_top)/final.done
+top-clock-report: $(call stamps,mlse_top)/eco.done
 	for corner in slow typical fast; do \
-	  REPORT_CORNER=$$corner REPORT_DATABASE=build/mlse_top/results/6_final.odb \
-	    REPORT_SPEF=build/mlse_top/results/6_final.spef TILE_VIEWS=$(top_views) FLOW_HOME=$(FLOW_HOME) \
+	  REPORT_CORNER=$$corner REPORT_DATABASE=build/mlse_top/eco/results/6_final.odb \
+	    REPORT_SPEF=build/mlse_top/eco/results/6_final.spef TILE_VIEWS=$(top_views) FLOW_HOME=$(FLOW_HOME) \
 	    $(top_pinning) openroad -no_init -exit -no_splash -threads 1 flow/mlse_top/report_clock.tcl \
 	    | grep "^$$corner:" || exit 1; \
 	done | tee build/mlse_top/reports/clock_arrivals.rpt
@@ -144,10 +144,10 @@ top-clock-report: $(call stamps,mlse_top)/final.done
 # tree's cells and the trunk and H-tree
 top_picture_groups := frontend branch_metrics acs window llr ring samples bank loader packer logic clock trunk
 .PHONY: top-die-picture
-top-die-picture: $(call stamps,mlse_top)/final.done $(call stamps,mlse_tile)/final.done
+top-die-picture: $(call stamps,mlse_top)/eco.done $(call stamps,mlse_tile)/final.done
 	PICTURE_DATABASE=build/mlse_tile/results/6_final.odb PICTURE_BOXES=build/mlse_tile/reports/final_boxes.txt \
 	  $(top_pinning) openroad -no_init -exit -no_splash flow/lib/picture.tcl
-	PICTURE_DATABASE=build/mlse_top/results/6_final.odb PICTURE_BOXES=build/mlse_top/reports/die_boxes.txt \
+	PICTURE_DATABASE=build/mlse_top/eco/results/6_final.odb PICTURE_BOXES=build/mlse_top/reports/die_boxes.txt \
 	  $(top_pinning) openroad -no_init -exit -no_splash flow/mlse_top/die_picture.tcl
 	$(PYTHON_EXE) flow/lib/picture.py build/mlse_top/reports/die_boxes.txt build/mlse_top/reports/die.png \
 	  "$(top_picture_groups)" build/mlse_tile/reports/final_boxes.txt

@@ -179,3 +179,4 @@ signoff:
 
 include flow/mlse_top/top.mk
 include flow/lib/eco.mk
+include flow/lib/handoff.mk

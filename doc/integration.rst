@@ -15,34 +15,167 @@ two runs of the run record *Top second route*.
 Views
 =====
 
-``make`` builds every view from the checkout into ``build/``. The tile's views
-are built first, because the top is placed and timed with them.
+``make handoff`` writes the views of ``mlse_top`` into ``build/handoff``. It
+builds the tile's views first (``make tile-views``) and takes the rest from
+the routed top in ``build/mlse_top/results`` and from the sign-off runs of
+both levels in ``build/signoff/mlse_top`` and ``build/signoff/mlse_tile``.
+The views must be those of the layout that sign-off judged, so
+``build/handoff/sources.txt`` names the two sign-off runs with their
+verdicts, and the target fails unless every database, tile view and SDC
+that a run read has the checksum that the run recorded. Nothing in
+``build/handoff`` is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - Notes
+     - Corner or mode
+     - File
+     - Written by
    * - GDS
-     - tile, top
-     - the top's GDS contains the tile's cells
+     -
+     - ``mlse_top.gds``
+     - the top's ``6_final.gds``, copied once every cell under ``mlse_tile``
+       is found with the same shapes as in the tile's GDS, or merged with the
+       tile's GDS in KLayout when the tile's cell is empty
    * - LEF abstract
-     - tile, top
-     - power pins: tile M6 straps, top M9 straps under the bump pads
+     -
+     - ``mlse_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``, with
+       the M9 straps under the bump pads as supply pins and the obstructions
+       over the whole die
    * - Liberty
-     - tile, top
-     - slow, typical and fast, each written with one corner loaded and no
-       driving cell on the clock port
+     - SS, TT, FF
+     - ``mlse_top.slow.lib``, ``mlse_top.typical.lib``, ``mlse_top.fast.lib``
+     - ``write_timing_model`` in one OpenROAD session a corner, with that
+       corner's cell libraries, the tile's view and sign-off's parasitics
+       only, from the ``func`` SDC with ``scan_en`` free and without driving
+       cells
    * - netlist
-     - tile, top
-     - after routing, scan chains stitched
+     -
+     - ``mlse_top.v``, ``mlse_tile.v``
+     - the top's netlist from sign-off (``layout/final.v``), and the tile's
+       ``6_final.v``, which must equal the tile sign-off's netlist
    * - SPEF
-     - tile, top
-     - one file per corner
+     - SS, TT, FF
+     - ``mlse_top.slow.spef`` to ``mlse_top.fast.spef``, and the same for
+       ``mlse_tile``
+     - copies of the parasitics that sign-off extracted for each level
    * - SDC
-     - tile, top
-     - ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
+     - ``func``, ``shift``
+     - ``mlse_top.func.sdc``, ``mlse_top.shift.sdc``, ``mlse_tile.func.sdc``,
+       ``mlse_tile.shift.sdc``
+     - copies of ``constraints/``
+
+The Liberty views model the ``func`` mode. ``scan_en`` is free in them, so
+the scan ports keep their arcs, but the ``shift`` clocking, with the ring
+domain on ``clk``, is not modelled. ``write_timing_model`` leaves out the
+SDC's 5% derates (a view written without them is the same file), and each
+output has one clock-to-output arc for the early and the late analysis, so
+the views read optimistic (see below).
+Port timing with derates at the chip level is therefore done flat, with the
+netlists and SPEF of both levels. The top's ``func`` SDC sets its input
+drivers unconditionally, unlike the tile's, so the view sessions skip
+``set_driving_cell`` while they read it, and stop if a driver remains,
+because ``write_timing_model`` would add the driver to every arc.
+
+Sign-off wrote the same parasitics for all three corners, in top run 5 and
+in the tile's run, so the three SPEF files of a level are the same. The SDC files source the sign-off tool's
+``sdc.tcl`` for ``at_mean_arrival``, and read only where it is installed.
+
+``write_abstract_lef`` gives every shape of the supply grid down to M1 as a
+supply pin (89,744 vias on VDD alone in top run 5, 13 MB of LEF), and ends
+its obstructions at the last shape, 1.087 um short of the north edge. The
+abstract has instead two M9 straps under each bump pad as pins, 92 shapes on
+VDD and 90 on VSS, and obstructions on every layer over the whole die.
+
+In the top's GDS, every standard cell and via that both levels use holds
+each of its shapes twice, because the flow merges in the tile's GDS, whose
+cells have the same names. The two copies are the same, and the hand-off
+compares cells by their sets of shapes. The GDS labels the 519 signal pins
+but not VDD and VSS.
+
+Read-back
+---------
+
+``make handoff-readback`` reads every view once with the tool that would use
+it: KLayout for the GDS (``tests/handoff_readback.py``), OpenROAD for the LEF,
+and OpenSTA for the Liberty, the netlists and the SPEF
+(``tests/handoff_readback.tcl``). It exits with 2 when a view is missing and
+with 1 when a view cannot be read or does not match the netlist's ports. It
+checks the GDS for one top cell with the die's outline, eight filled tile
+copies and a label on every port, and the LEF for the outline, a pin on every
+port and supply pins on M9 only. It links each Liberty view in a context of
+its own, reads the tile's netlist with its SPEF at each corner, and the top's
+netlist with the tile's under each copy and the top's SPEF at each corner,
+where every driver with a load must be annotated. With the LEF cut after
+40 kB the read-back stopped with ``ODB-0292``, and with a Liberty view cut
+after 200 kB with a syntax error at its line 4,567.
+
+The views of top run 5 were written and read back from its sign-off run
+(every check but DRC) and the tile of the run record *Tile second route*.
+The Liberty figures come from the view at SS in a context with propagated
+clocks, the ``func`` port budgets and the SDC's drivers and loads. Sign-off
+counts the budgets from a register's clock arrival, which its reports give
+as 492.1 ps late and 427.9 ps early for ``clk`` and 463.2 and 398.2 ps for
+``ring_clk``, and the context counts from the same arrivals. Flat timing is
+``tests/targets`` on the netlists and parasitics of both levels, with the
+``func`` SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Views
+     - Sign-off
+     - Flat timing
+   * - outline
+     - 336 x 624 um (LEF, GDS)
+     - 336 x 624 um
+     -
+   * - signal pins
+     - 519 (LEF, each Liberty view, GDS labels, netlist)
+     - 519 ports in the SDC (206 inputs, 313 outputs)
+     -
+   * - ``ring_in[0]`` setup, required time at the port
+     - 9,701.1 ps, slack +5,233.6 ps
+     - 9,644.4 ps, slack +5,176.1 ps
+     - slack +5,177.0 ps
+   * - ``smp_q[47]`` hold, required time at the port
+     - 381.2 ps, slack +47.4 ps
+     - 411.1 ps, slack +17.9 ps
+     - slack +36.4 ps
+   * - worst setup at a port
+     - +298.9 ps (``llrw_vld``)
+     - +272.7 ps (``llrw_vld``)
+     - +175.1 ps (``scan_in[25]``)
+   * - worst hold at a port
+     - +47.4 ps (``smp_q[47]``)
+     - +17.9 ps (``smp_q[47]``)
+     - +36.4 ps (``smp_q[47]``)
+   * - worst setup and hold of the block
+     - ports only
+     - +137.9 ps, +17.9 ps
+     - +1.2 ps (into tile 7), +27.3 ps (inside tile 6)
+
+Against sign-off the view reads 26 to 57 ps optimistic at these ports, about
+5% of the clock and data paths behind each, which is the derate that it
+leaves out. At the outputs, hold reads +133.9 ps against sign-off's +78.4 ps
+at ``llrw[21]``, more than the derate accounts for, since each output has one
+clock-to-output arc for the early and the late analysis. Flat timing counts the budgets from the mean
+arrival over every flop of the die, the tiles' included, so its port figures
+rest on another reference. It also reads ``scan_in[25]`` into tile 5 at
++175.1 ps, where sign-off reads +305.2 ps at the tile's pin and the view
++335.8 ps, and its path has 410 ps in the tile's input buffer ``input93``
+on a 16 fF load. That difference has not been explained. The worst paths of
+flat timing lie inside the tiles or cross their edges, where a view of the
+top cannot show them.
+
+Not compared: the TT and FF views against sign-off, the ``shift`` mode, and
+flat timing at FF. ``sources.txt`` could not be written for top run 5,
+because only the parasitics and netlist of the tile's sign-off run were kept
+and not its ``report.json``. The top's part of it passed: the database, GDS,
+tile views and SDC of top run 5 are those that its sign-off read.
 
 Ports and budgets
 =================

@@ -32,20 +32,21 @@ flow_checks() {
   wait
 }
 
-# the rest runs at a lower priority, so that the flow keeps its cores
+# The rest runs one check at a time, at a lower priority, so that the flow
+# keeps its cores. Each function run proves its mutants with Yosys, which
+# took up to 8 GB each on the top, so they are not run side by side.
 function_checks() {
   renice -n 10 -p $BASHPID >/dev/null
-  check tile-function verdict PARTIAL signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage \
-    --out build/ci/tile_function &
-  check top-function verdict PARTIAL signoff run signoff/mlse_top.toml --only lock,design,bench,mutants,coverage \
-    --out build/ci/top_function &
-  check reset-simulation make -f tests/sim/Makefile reset-rtl &
-  check reset-fault make -f tests/sim/Makefile reset-fault &
   check lock signoff lock
   check stage-hash bash tests/stage_hash.sh
   check model python3 model/check_model.py
   check cases-current cases_current
-  wait
+  check reset-simulation make -f tests/sim/Makefile reset-rtl
+  check reset-fault make -f tests/sim/Makefile reset-fault
+  check tile-function verdict PARTIAL signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/tile_function
+  check top-function verdict PARTIAL signoff run signoff/mlse_top.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/top_function
 }
 
 flow_checks &

@@ -161,3 +161,19 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 0
      - 9,949 cells
+   * - :doc:`top_third_route`, run 6
+     - sign-off in full, SIGNOFF FAIL (pending rows it had closed, one clock-slew pin)
+     - +218.3
+     - 0
+     - +2.5
+     - 0
+     - 0 markers, DRC passes
+     - 1,637 cells
+   * - :doc:`top_third_route`, run 7 (run 6 after the ECO)
+     - sign-off in full, SIGNOFF PASS
+     - +219.3
+     - 0
+     - +8.6
+     - 0
+     - 0 markers, DRC passes on the drawn windows
+     - 1,645 cells

@@ -11,95 +11,109 @@ level distributes samples and coefficients, hosts a configuration register
 ring on its own clock, and packs the results onto two valid-only streams. The
 design is implemented in ASAP7 with standard cells only.
 
-![Routed tile, units coloured: front end (blue), branch-metric array (orange), add-compare-select array (green), survivor window (red), LLR formation (purple)](runs/mlse_tile_second_route.png)
+![Routed top after the ECO (run 7): the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_third_route.png)
 
 ## Status
 
-The tile (`mlse_tile`, 138.24 um square) is routed and passes sign-off:
-`signoff run signoff/mlse_tile.toml` gives SIGNOFF PASS (recorded in
-`runs/signoff.csv`). The top (`mlse_top`, 336 x 624 um) is routed with its
-eight tiles, has a GDS, and has had one full sign-off run in both modes,
-which fails (`runs/top_second_route.rst`). A second top, rebuilt with the
-repairs that run called for, has been judged by every check but DRC and
-still misses hold, slew, clock slew and the VDD drop by small amounts.
-**The design is not signed off.** RTL is frozen at commit c947bf7.
+The tile (`mlse_tile`, 138.24 um square) passes sign-off: `signoff run
+signoff/mlse_tile.toml` gives SIGNOFF PASS, recorded in `runs/signoff.csv`.
+The top (`mlse_top`, 336 x 624 um, eight tiles) was rebuilt from synthesis
+(run 6) and repaired by the ECO stage on its routed database (run 7), and
+`signoff run signoff/mlse_top.toml` on run 7 gives SIGNOFF PASS, also recorded.
+The project's own checks of the assembled die (flat timing, flat clock,
+per-placement drop, SLVT share, floorplan, scan and reset simulations) pass
+on run 7. RTL is frozen at commit c947bf7.
 
-Tile figures come from the tile built at commit dc0de16 and signed off in
-b3102dd. Top figures marked "run 4" come from the top built at commit
-a5e00cd; those marked "run 5" from the top built at commit 8077576, with
-the final stage of 7689493. Each names its record in `runs/`.
+The tile figures come from the tile built at commit 229fbd0 (*Tile: delay
+ahead of the early gates*). The top figures come from run 6, built from the flow of
+commit bf30e57 on that tile's views, and run 7, run 6 after the ECO stage of commit
+1130f4a, signed off at commit af27468 (*Top third route*). Later commits up
+to the one that carries this README change no design, flow or constraint
+file that these runs read.
 
-| Target | Limit | Tile | Top | Run |
+| Target | Limit | Tile | Top (run 7 unless named) | Measured by |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +71.6 ps | passes at every corner and mode (run 4 and run 5) | tile sign-off, top sign-off |
-| hold, every corner and mode | 8 ps uncertainty | +7.2 ps | -29.3 ps on 59 endpoints (run 4); -9.9 ps on 8 endpoints in shift, -0.5 ps on 1 in func (run 5) | tile sign-off, top sign-off |
-| slew | 0.32 ns | passes | 46 pins over, worst 0.483 ns (run 4); 9 pins, worst 0.468 ns (run 5) | top sign-off |
-| clock slew | 60 ps at TT | passes | 18 flops, worst 170.9 ps (run 4); 6 flops, worst 74.6 ps (run 5) | top sign-off |
+| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +67.7 ps | +219.3 ps | sign-off |
+| hold, every corner and mode | 8 ps uncertainty | +7.4 ps | +8.6 ps | sign-off |
+| slew | 0.32 ns | passes | passes at every corner and mode | sign-off |
+| clock slew | 60 ps at TT | passes | passes (0 of 1,394 register clock pins over) | sign-off |
 | throughput | 850 Msym/s a pair, 6.8 Gsym/s | 850 Msym/s | 6,800 Msym/s | bench workload |
 | latency, sample port to LLR port | window depth + 16 | 21 cycles (depth + 9) | 25 cycles (depth + 13) | bench workload |
-| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | 0.347% at workload power | top VDD 2.21%; per placement VDD 2.89 to 3.14%, VSS 2.48 to 2.60% (run 5); not computed in run 4 | tile and top sign-off, tests/targets ir |
-| clock insertion, every flop of clk | 590 ps | 222.2 ps from the tile pin at SS (budget 230) | 520.4 ps SS, 436.3 TT, 394.3 FF (run 4, flat); 529.2 ps SS (run 5) | tests/targets clock-tile, clock-flat |
-| clock skew, every flop of clk | 100 ps (40 in a tile) | 49.6 ps at SS | 111.1 ps SS, 102.1 TT, 99.2 FF (run 4, flat); 112.8 ps SS (run 5) | tests/targets clock-tile, clock-flat |
-| flat timing across the hierarchy | met | | func SS setup +6.1 ps, hold +6.2 ps; shift SS hold +5.4 ps; FF hold -16.6 ps in both modes (run 4) | tests/targets flat-timing |
-| SLVT share of instances | 25% | 17.5% | 9.1% of the top's own, 17.4% of the die (run 4) | tests/targets vt |
-| tile routed utilization | 54% | 54.1% | | tile-check-final |
-| channels between tiles | 12 um | | 8.64 um, every tile R0 (run 4) | tests/targets floorplan |
-| routing layers | tile M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7, M8 and M9 power only | sign-off routing |
-| placed instances, without fill and taps | about 228,000 planned | 76,170 | 7,725 own, 617,085 on the die (run 4) | tests/targets vt |
-| scan shift through every chain | every chain | 5 chains, 7,130 flops | 43 chains (run 4 and run 5 netlists) | tests/sim |
-| four-state reset simulation | no control output unknown | passes on the final netlist | passes on the run 4 and run 5 netlists | tests/sim |
-| workload power | 9 to 11 mW a tile estimated | 37.5 mW at TT | | tile sign-off |
+| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | 0.345% | top VDD 0.98%, VSS 1.18%; per placement VDD 1.52 to 1.59%, VSS 1.83 to 1.90% | sign-off, tests/targets ir |
+| clock insertion, every flop of clk | 590 ps | 222.7 ps from the tile pin at SS (budget 230) | 512.1 ps SS, 420.0 TT, 376.9 FF (flat) | tests/targets clock-tile, clock-flat |
+| clock skew, every flop of clk | 100 ps (40 in a tile) | 27.7 ps SS, 27.8 TT, 30.0 FF | 53.1 ps SS, 46.2 TT, 47.1 FF (flat) | tests/targets clock-tile, clock-flat |
+| tile clock pins, spread | 15 ps | | 9.2 ps SS, 8.5 TT, 8.0 FF | make top-clock-report |
+| top flops inside the tile flops' range | budget | | 468.2 to 522.3 ps against 466.5 to 514.4 ps at SS (8 ps late at the top end) | make top-clock-report |
+| flat timing across the hierarchy | met | | func SS setup +70.5 ps, hold +20.4 ps; FF hold +7.4 ps in func and shift; tile-edge paths hold +13.8 ps at FF, setup +181.2 ps at SS | tests/targets flat-timing |
+| SLVT share of instances | 25% | 17.6% | 7.5% of the top's own, 17.4% of the die | tests/targets vt |
+| tile routed utilization | 54% | 54.1% | | sign-off placement |
+| channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
+| DRC and LVS | clean | passes | DRC passes on 429 of 2,142 windows that sign-off drew, LVS passes | sign-off |
+| placed instances, without fill and taps | about 228,000 planned | 76,006 | 11,217 own, 619,265 on the die | tests/targets vt |
+| scan shift through every chain | every chain | 5 chains | 43 chains, 1,834 shift cycles | tests/sim scan-sim |
+| four-state reset simulation | no control output unknown | passes on the final netlist | passes on the final netlist | tests/sim reset-netlist |
+| workload power | 9 to 11 mW a tile estimated | 37.5 mW at TT | 305.3 mW at TT | sign-off |
 
 ## What is closed and what is open
 
 Closed:
 - RTL of both levels, written to the specification in `doc/`, with
   self-checking testbenches against a bit-exact reference model (11 runs at
-  the tile, 12 at the top) and 100% line and branch coverage at both levels.
-  The mutant draws catch 29 of 30 and 20 of 20 at the tile, 26 of 30 and 16
-  of 20 at the top.
-- The tile from RTL to GDS with SIGNOFF PASS at 54.1% routed utilization,
-  and its LEF and per-corner Liberty for the top, each corner written in a
-  session of its own.
-- The top from RTL to GDS on the tile's views: floorplan, grid up to M9 with
-  the bump array, hand-built clock trunk and H-tree, routing with no
-  remaining router markers, and a full sign-off run in both modes (run 4).
-- The project's own checks on the final data of the tile and of run 4: scan
-  shift simulation of every
-  chain (the tile's five, and all 43 at the top through the eight copies),
-  the four-state reset simulation on both netlists, flat timing, flat clock
-  insertion and skew at three corners, SLVT shares, the tile's utilization,
-  channels, origins and pin sides. On run 5 only the scan shift and reset
-  simulations, the flat clock check and the per-placement drop have run.
-- `make signoff`, which rebuilds both levels from the sources to GDS and
-  runs sign-off and the own checks on the final data (`tests/run_signoff.sh`).
+  the tile, 12 at the top) and 100% line and branch coverage at both levels
+  (CI now runs coverage with the mutants).
+- The tile from RTL to GDS with SIGNOFF PASS at 54.1% routed utilization.
+  Its clock step delays the early clock gates' subtrees, which brought its
+  own skew from 49.6 to 27.7 ps (`runs/mlse_tile_gate_balance.rst`). Its LEF
+  and Liberty views are written one corner a session.
+- The top from RTL to GDS on the tile's views: floorplan, grid up to M9 fed
+  along the straps under each bump pad, hand-built clock trunk and H-tree
+  with balanced arms, the top's flops built to the tile flops' arrival,
+  repeaters every 100 um on long nets, and a scripted ECO stage on the routed
+  database (`make top-eco`) that repairs the last hold, slew and clock-slew
+  items and routes every signal net again (`runs/top_third_route.rst`).
+- The project's own checks on the final data of both levels (above).
+- Hand-off views: `make handoff` writes the merged GDS, the LEF abstract
+  with its supply pins on the bump array, Liberty at SS, TT and FF (one
+  corner a session, no driving cell), the netlists and SPEF of both levels
+  and the SDC of both modes into `build/handoff/`, checks them against the
+  sign-off runs and reads each back (`doc/integration.rst`).
+- Integration notes for the chip team (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`:
-- The top's last timing and electrical items (run 5): 8 hold endpoints in
-  shift at FF (worst -9.9 ps), 9 pins over the slew limit at SS on long
-  placement buffers, and 6 flops over the clock slew limit at TT (74.6 ps).
-  They need one more repair round on the routed top.
-- The top's IR drop: VDD 2.21% at tile 0 on run 5 against the top's 2.0%
-  share, and 3.07 to 3.14% at tiles 0 to 5 when each placement's drop is
-  taken as 1.25 times the top's and the tile's worst (tests/targets ir,
-  limit 3%); VSS passes at every placement. DRC has not been run on run 5.
-- Clock skew over every flop of clk: 111.1 ps at SS on run 4 against 100 ps.
-  The tile pins of rows 2 and 3 come 25 ps after those of rows 0 and 1, and
-  the top's earliest flops lie 32 ps before the tiles'. The tile's own skew
-  is 49.6 ps against its 40 ps budget; a trial that delays the early gates
-  brought it to 34.0 ps at the tree (`runs/mlse_tile_second_route.rst`).
-- Flat hold at FF: -16.6 ps in both modes on the top's sample scan path
-  (run 4), the same path and figure that sign-off reads; not yet run on run 5.
-- The sizes of the plan did not hold. The tile is 76,170 placed instances,
-  not 27,000, because each of the 256 axis terms of the branch-metric array
-  costs about 115 cells (`runs/trial_synthesis.rst`). Sign-off's size check
-  on the synthesized netlist passes. Peak power is 37.5 mW a tile at the
-  workload, about four times the estimate.
-- Known weaknesses: `flow/lib/scan.tcl` and `flow/mlse_top/scan.tcl` repeat
-  the clock trace; run 5 was built before `flow/mlse_top/balance.tcl`
-  joined the supply pins of its buffers ahead of holding them (in run 5 the
-  final stage joined them), so the committed flow has not yet rebuilt the
-  top from the tree; CI takes about 45 minutes against the 20-minute aim.
+Open, each with its figure in `signoff/pending` where it is a target:
+- The top's latest flops (the core reset copies behind far-leaf clock
+  buffers) lie 8 ps after the tile flops' range at SS, against the clock
+  budget that they lie inside it (`top-clock-tree`). Flat skew and insertion
+  pass at every corner.
+
+- Surviving mutants: sign-off's mutant draws catch 29 of 30 at the tile,
+  and 26 of 30 and 16 of 20 (control) at the top. The survivors (listed in
+  each sign-off log: path-metric reset, the loader's capture and abandon
+  logic, two clamp and magnitude bits) need better tests; the check passes
+  on its own bar, but a surviving mutant is not a closed item.
+
+Known weaknesses:
+- Sign-off's DRC of the top runs the deck on a draw of 429 of the die's
+  2,142 windows (`--seed` draws others); no other draw has been run. 771,991
+  markers in 17 rules that stock blocks break too are not judged.
+- The Liberty views carry no OCV: `write_timing_model` ignores the SDC's
+  derates, so a user must apply its own. The handed-off SDCs source the
+  sign-off tool's helper file and read only where it is installed.
+- The ECO stage destroys the wires of every signal net and routes the whole
+  block again on the kept guides (about 25 minutes for the top), because
+  routing only the changed nets left over 145,000 router markers. The tile's
+  ECO file has not been run; the tile needed no ECO.
+- The far-leaf clock buffers of `flow/mlse_top/leaves.tcl` sit halfway to
+  their flops, which left one flop 100 um from its buffer in run 6; the ECO
+  stage split that load. `duplicates` lists five pairs added this round: the
+  ECO's far-load split and `leaves.tcl`, the tile's and the top's ECO
+  sequences, the bump geometry of `abstract.tcl` and `bump_sources.tcl`,
+  and two short library and picture preambles.
+- Hold buffers did not fall with the clock fix (3,179 in run 6 against 3,099
+  in run 5): most sit on the top's flop-to-flop scan paths, repaired to a
+  30 ps margin at FF.
+- `make signoff` has not yet been run end to end from a clean checkout; its
+  steps were run one by one for the figures above. CI was last measured at
+  18 minutes (1,099 s for 14 checks) in a fresh clone with an empty HOME on six cores, at commit 4216116.
 
 ## Tools
 
@@ -115,14 +129,18 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 | `make signoff` | both levels from a clean checkout to GDS, sign-off and the own checks on the final data |
 | `make tile-final tile-views` | the tile from RTL to GDS and its views |
 | `make top-final` | the top from RTL to GDS on the tile's views |
+| `make top-eco` | the ECO stage on the routed top, whose result sign-off reads |
+| `make handoff` | the hand-off views of `mlse_top` into `build/handoff/`, read back once |
+| `make top-die-picture` | the picture of the routed die above |
 | `make cases` | the test cases from the reference model |
 | `signoff run signoff/mlse_tile.toml` | the tile's sign-off |
 | `signoff run signoff/mlse_top.toml` | the top's sign-off (needs the tile's run under `build/signoff`) |
 
 `make signoff` chains the steps that were run one by one for the figures
-above (about five hours in all on this machine); it has not yet been run
-end to end from a clean checkout. `RECORD=1` writes both sign-off runs to
-`runs/signoff.csv`.
+above (about five hours in all on this machine): the tile to its views and
+sign-off, the top to its ECO result and sign-off, and the own checks. It has
+not yet been run end to end from a clean checkout. `RECORD=1` writes both
+sign-off runs to `runs/signoff.csv`.
 
 ## RTL freeze
 

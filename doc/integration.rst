@@ -8,17 +8,24 @@ Each of its eight tiles separates a QPSK wanted carrier from an overlapping
 top packs their 6-bit LLRs onto two valid-only streams for the wanted and
 interferer decoders. It is delivered as one hard block, ``mlse_top``, of
 336 x 624 um in ASAP7, which contains eight copies of the hardened tile
-``mlse_tile``. The block is not signed off (see Open items), and every figure
-below names the run that measured it. "Top run 4" and "top run 5" are the
-two runs of the run record *Top second route*.
+``mlse_tile``. The delivered database is top run 7, which is top run 6 after
+the ECO stage (``make top-eco``), and its tile is that of the run record
+*Tile: delay ahead of the early gates*. Top runs 6 and 7 are described in the
+run record *Top third route*, and top runs 4 and 5, which some comparisons
+below still quote, in *Top second route*. Top run 7 passes sign-off
+(SIGNOFF PASS), on a tile that passes its own, and every check of
+``tests/targets`` passes on it. One part of the plan's clock budget is still
+missed and stays on the pending list, as Open items describes. Every figure
+below names the run that measured it.
 
 Views
 =====
 
 ``make handoff`` writes the views of ``mlse_top`` into ``build/handoff``. It
 builds the tile's views first (``make tile-views``) and takes the rest from
-the routed top in ``build/mlse_top/results`` and from the sign-off runs of
-both levels in ``build/signoff/mlse_top`` and ``build/signoff/mlse_tile``.
+the top after its ECO stage in ``build/mlse_top/eco/results`` (top run 7)
+and from the sign-off runs of both levels in ``build/signoff/mlse_top`` and
+``build/signoff/mlse_tile``.
 The views must be those of the layout that sign-off judged, so
 ``build/handoff/sources.txt`` names the two sign-off runs with their
 verdicts, and the target fails unless every database, tile view and SDC
@@ -79,9 +86,10 @@ drivers unconditionally, unlike the tile's, so the view sessions skip
 ``set_driving_cell`` while they read it, and stop if a driver remains,
 because ``write_timing_model`` would add the driver to every arc.
 
-Sign-off wrote the same parasitics for all three corners, in top run 5 and
-in the tile's run, so the three SPEF files of a level are the same. The SDC files source the sign-off tool's
-``sdc.tcl`` for ``at_mean_arrival``, and read only where it is installed.
+Sign-off wrote the same parasitics for all three corners, in the sign-off of
+top run 7 and in the tile's run, so the three SPEF files of a level are the
+same. The SDC files source the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``, and read only where it is installed.
 
 ``write_abstract_lef`` gives every shape of the supply grid down to M1 as a
 supply pin (89,744 vias on VDD alone in top run 5, 13 MB of LEF), and ends
@@ -112,20 +120,22 @@ where every driver with a load must be annotated. With the LEF cut after
 40 kB the read-back stopped with ``ODB-0292``, and with a Liberty view cut
 after 200 kB with a syntax error at its line 4,567.
 
-The views of top run 5 were written and read back from its sign-off run
-(every check but DRC) and the tile of the run record *Tile second route*.
-The Liberty figures come from the view at SS in a context with propagated
-clocks, the ``func`` port budgets and the SDC's drivers and loads. Sign-off
-counts the budgets from a register's clock arrival, which its reports give
-as 492.1 ps late and 427.9 ps early for ``clk`` and 463.2 and 398.2 ps for
-``ring_clk``, and the context counts from the same arrivals. Flat timing is
-``tests/targets`` on the netlists and parasitics of both levels, with the
-``func`` SDC.
+The views were written and read back on top run 7 (``make handoff``), with
+its sign-off run and the tile of *Tile: delay ahead of the early gates*,
+and the figures below come from that read-back. ``sources.txt`` names both
+sign-off runs (top run 7 PASS, the tile PASS), and every database, tile view
+and SDC that they read has the recorded checksum. The Liberty figures come
+from the view at SS in a context with propagated clocks, the ``func`` port
+budgets and the SDC's drivers and loads. Sign-off counts the budgets from a
+register's clock arrival, which its reports give for top run 7 as 512.0 ps
+late and 444.0 ps early for ``clk`` and 482.7 ps late for ``ring_clk``, and
+the context counts from the same arrivals. Flat timing is ``tests/targets``
+on the netlists and parasitics of both levels, with the ``func`` SDC.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at SS
+   * - Figure at SS, top run 7
      - Views
      - Sign-off
      - Flat timing
@@ -137,45 +147,45 @@ as 492.1 ps late and 427.9 ps early for ``clk`` and 463.2 and 398.2 ps for
      - 519 (LEF, each Liberty view, GDS labels, netlist)
      - 519 ports in the SDC (206 inputs, 313 outputs)
      -
-   * - ``ring_in[0]`` setup, required time at the port
-     - 9,701.1 ps, slack +5,233.6 ps
-     - 9,644.4 ps, slack +5,176.1 ps
-     - slack +5,177.0 ps
-   * - ``smp_q[47]`` hold, required time at the port
-     - 381.2 ps, slack +47.4 ps
-     - 411.1 ps, slack +17.9 ps
-     - slack +36.4 ps
+   * - ``ring_in[17]`` setup, required time at the port
+     - 9,690.8 ps, slack +5,207.1 ps
+     - 9,635.0 ps, slack +5,151.2 ps
+     -
+   * - ``scan_in[41]`` hold, required time at the port
+     - 368.7 ps, slack +77.1 ps
+     - 402.0 ps, slack +45.6 ps
+     -
    * - worst setup at a port
-     - +298.9 ps (``llrw_vld``)
-     - +272.7 ps (``llrw_vld``)
-     - +175.1 ps (``scan_in[25]``)
+     - +317.8 ps (``llrw[35]``)
+     -
+     -
    * - worst hold at a port
-     - +47.4 ps (``smp_q[47]``)
-     - +17.9 ps (``smp_q[47]``)
-     - +36.4 ps (``smp_q[47]``)
+     - +77.1 ps (``scan_in[41]``)
+     - +45.6 ps (``scan_in[41]``)
+     -
    * - worst setup and hold of the block
      - ports only
-     - +137.9 ps, +17.9 ps
-     - +1.2 ps (into tile 7), +27.3 ps (inside tile 6)
+     - +219.3 ps, +8.6 ps
+     - +70.5 ps, +7.4 ps (inside the tiles)
 
-Against sign-off the view reads 26 to 57 ps optimistic at these ports, about
-5% of the clock and data paths behind each, which is the derate that it
-leaves out. At the outputs, hold reads +133.9 ps against sign-off's +78.4 ps
-at ``llrw[21]``, more than the derate accounts for, since each output has one
-clock-to-output arc for the early and the late analysis. Flat timing counts the budgets from the mean
-arrival over every flop of the die, the tiles' included, so its port figures
-rest on another reference. It also reads ``scan_in[25]`` into tile 5 at
-+175.1 ps, where sign-off reads +305.2 ps at the tile's pin and the view
-+335.8 ps, and its path has 410 ps in the tile's input buffer ``input93``
-on a 16 fF load. That difference has not been explained. The worst paths of
-flat timing lie inside the tiles or cross their edges, where a view of the
-top cannot show them.
+Against sign-off the view reads 31.5 to 55.9 ps optimistic at these ports,
+because it leaves out the derates. The outputs read more optimistic in hold
+than the derate accounts for, since each output has one clock-to-output arc
+for the early and the late analysis (+133.9 ps against sign-off's +78.4 ps at
+``llrw[21]`` in top run 5). The port figures of flat timing were not read.
+Flat timing counts the budgets from the mean arrival over
+every flop of the die, the tiles' included, so its port figures rest on
+another reference. In top run 5 it read ``scan_in[25]`` into tile 5 at
++175.1 ps, where sign-off read +305.2 ps at the tile's pin, with 410 ps in
+the tile's input buffer ``input93`` on a 16 fF load. That difference was not
+explained. In top run 7 no scan input is among the five worst setup paths
+of flat timing across a tile's edge at SS, the fifth of which has +205.4 ps.
+The worst paths of flat timing lie inside the tiles or cross their edges,
+where a view of the top cannot show them.
 
-Not compared: the TT and FF views against sign-off, the ``shift`` mode, and
-flat timing at FF. ``sources.txt`` could not be written for top run 5,
-because only the parasitics and netlist of the tile's sign-off run were kept
-and not its ``report.json``. The top's part of it passed: the database, GDS,
-tile views and SDC of top run 5 are those that its sign-off read.
+Not compared: the TT and FF views against sign-off, the ``shift`` mode, the
+hold of the ``ring_clk`` ports (sign-off's SS report of top run 7 has no
+input path of ``ring_clk`` in hold), and sign-off's worst output setup.
 
 Ports and budgets
 =================
@@ -255,8 +265,10 @@ Pin positions
 -------------
 
 The pins lie on the die edge, west and east on M4 and south on M5, each
-0.192 x 0.024 um. The positions below are pin centres in top run 5, and the
-LEF abstract gives each pin exactly. Row r holds pairs 2r and 2r + 1.
+0.192 x 0.024 um. The positions below are pin centres in top run 5. Top
+runs 6 and 7 kept its floorplan and pins, so they hold for the delivered
+block, and the LEF abstract gives each pin exactly. Row r holds pairs 2r and
+2r + 1.
 
 .. list-table::
    :header-rows: 1
@@ -319,35 +331,39 @@ insertion and 100 ps of skew at every corner.
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure, top run 7
      - SS
      - TT
      - FF
-     - Run
    * - insertion
-     - 520.4 ps
-     - 436.3 ps
-     - 394.3 ps
-     - top run 4
+     - 512.1 ps
+     - 420.0 ps
+     - 376.9 ps
    * - skew
-     - 111.1 ps
-     - 102.1 ps
-     - 99.2 ps
-     - top run 4
-   * - insertion
-     - 529.2 ps
-     - 444.1 ps
-     - 399.6 ps
-     - top run 5
-   * - skew
-     - 112.8 ps
-     - 103.1 ps
-     - 98.0 ps
-     - top run 5
+     - 53.1 ps
+     - 46.2 ps
+     - 47.1 ps
+   * - tile clock pins, spread
+     - 9.1 ps
+     - 8.3 ps
+     - 7.9 ps
+   * - tile's own skew, worst copy
+     - 27.7 ps
+     - 27.8 ps
+     - 30.1 ps
+   * - the top's 839 flops
+     - 459.1 to 512.1 ps
+     - 373.8 to 420.0 ps
+     - 329.8 to 372.0 ps
+
+Top run 5 read 529.2 ps of insertion and 112.8 ps of skew at SS. Its tile,
+that of *Tile second route*, had 49.6 ps of skew of its own, where the tile
+of *Tile: delay ahead of the early gates* has 27.7 ps at SS with 222.7 ps
+from its clock pin to its latest flop.
 
 The decoders and the channelizer are balanced against the clock at the
 block's port registers, because the port budgets count from there. Sign-off
-of top run 5 gives the number of those registers, their mean arrival and the
+of top run 7 gives the number of those registers, their mean arrival and the
 largest distance of one of them from that mean.
 
 .. list-table::
@@ -360,25 +376,19 @@ largest distance of one of them from that mean.
      - FF
    * - ``clk`` in ``func``
      - 373
-     - 459.9 ps, within 31.2 ps
-     - 379.5 ps, within 28.5 ps
-     - 337.9 ps, within 26.6 ps
+     - 478.0 ps, within 22.3 ps
+     - 388.4 ps, within 15.1 ps
+     - 342.1 ps, within 12.8 ps
    * - ``clk`` in ``shift``
      - 912
-     - 463.1 ps, within 28.0 ps
-     - 370.7 ps, within 37.3 ps
-     - 322.2 ps, within 42.4 ps
+     - 481.4 ps, within 34.0 ps
+     - 381.6 ps, within 26.1 ps
+     - 329.2 ps, within 31.6 ps
    * - ``ring_clk`` in ``func``
      - 539
-     - 430.7 ps, within 15.8 ps
-     - 329.4 ps, within 11.3 ps
-     - 275.3 ps, within 10.6 ps
-
-Top runs 4 and 5 contain the tile of the run record *Tile second route*,
-whose own skew is 49.6 ps at SS. The tile of the run record *Tile: delay
-ahead of the early gates* brings it to 27.7 ps with 222.7 ps from its clock
-pin to its latest flop, but the top has not yet been built on that tile, so
-none of the figures above include the change.
+     - 449.1 ps, within 28.9 ps
+     - 343.2 ps, within 22.8 ps
+     - 286.5 ps, within 19.6 ps
 
 Resets
 ======
@@ -405,7 +415,7 @@ is low. The ring domain runs on ``ring_clk`` in ``func`` and on ``clk`` in
        ack bits)
 
 The outputs are those that the four-state reset simulation holds to known
-values, and it passes on the netlist of top run 5 with these counts.
+values, and it passes on the netlist of top run 7 with these counts.
 
 Either reset can be applied alone, at any time and in either order. A core
 reset alone clears the pipelines, the path metrics, the output valids and the
@@ -459,7 +469,7 @@ After the resets, the host programs the block as follows:
 #. Start the samples. ``smp_vld`` qualifies all eight pairs in the same
    cycle, and the LLRs of a sample on the pins in cycle c leave the pins in
    cycle c + ``WINDOW_DEPTH`` + 13. With the window depth of 12 that is 25
-   cycles, as the testbench measured in the sign-off of top run 5.
+   cycles, as the testbench measured in the sign-off of top run 7.
 
 Every pair must be committed, or its tile disabled, before the samples start,
 because the tiles' coefficient registers have no reset and hold unknown
@@ -511,8 +521,9 @@ Power
 Peak power is that of the testbench workload, all eight tiles at full rate
 on the low-SNR random stream, at the typical corner (0.70 V). The activity
 comes from a simulation without cell delays, so glitch power is not included.
-At 0.70 V the block's 304.6 mW is a current of about 435 mA in each rail. The
-drop limit is set at 1.25 times that power, 380.8 mW or about 544 mA.
+At 0.70 V the block's 305.3 mW in top run 7 is a current of about 436 mA in
+each rail. The drop limit is set at 1.25 times that power, 381.6 mW or about
+545 mA.
 
 .. list-table::
    :header-rows: 1
@@ -522,17 +533,16 @@ drop limit is set at 1.25 times that power, 380.8 mW or about 544 mA.
      - Run
    * - one tile
      - 37.5 mW
-     - tile run of *Tile: delay ahead of the early gates* (37.5 mW also in
-       *Tile second route*)
+     - tile run of *Tile: delay ahead of the early gates*
    * - eight tiles
-     - 299.8 mW (37.47 mW each)
-     - top run 5 sign-off
+     - 300.1 mW (37.51 mW each)
+     - top run 7 sign-off
    * - the top's own cells
-     - 4.9 mW
-     - top run 5 sign-off
+     - 5.2 mW
+     - top run 7 sign-off
    * - block
-     - 304.6 mW
-     - top run 5 sign-off
+     - 305.3 mW
+     - top run 7 sign-off
 
 Static drop
 -----------
@@ -543,11 +553,12 @@ because the drops of the two levels add at each tile placement. Each
 placement's drop is 1.25 times the sum of the top's drop at that tile's
 supply pins and the tile's own worst drop, as a share of 0.70 V.
 
-In sign-off of top run 5, the top's worst drop is 2.21% on VDD (15.49 mV at
-tile 0), over its 2.0% share, and 1.74% on VSS (12.2 mV at tile 3). The
-tile's own worst drops are 2.10 mV on VDD and 0.347% (2.43 mV) on VSS, in
-the tile run of *Tile second route*, which is the tile that top run 5
-contains.
+In sign-off of top run 7, the top's worst drop is 0.98% on VDD (6.84 mV at
+tile 4) and 1.18% on VSS (8.23 mV at tile 5), within its 2.0% share. The
+tile's own worst drops are 2.09 mV on VDD and 0.345% (2.42 mV) on VSS, in the
+tile run of *Tile: delay ahead of the early gates*, which is the tile that
+top run 7 contains. The table gives each placement in
+top run 7 (``tests/targets``, ``ir_placements.py``).
 
 .. list-table::
    :header-rows: 1
@@ -556,44 +567,53 @@ contains.
      - Top's VDD drop at the tile
      - Top's VSS drop at the tile
      - VDD drop of the placement
+     - VSS drop of the placement
    * - 0
-     - 15.49 mV
-     - 11.94 mV
-     - 3.14%
+     - 6.79 mV
+     - 7.87 mV
+     - 1.59%
+     - 1.84%
    * - 1
-     - 15.09 mV
-     - 11.96 mV
-     - 3.07%
+     - 6.76 mV
+     - 8.20 mV
+     - 1.58%
+     - 1.90%
    * - 2
-     - 15.36 mV
-     - 12.01 mV
-     - 3.12%
+     - 6.79 mV
+     - 8.13 mV
+     - 1.59%
+     - 1.88%
    * - 3
-     - 15.39 mV
-     - 12.16 mV
-     - 3.12%
+     - 6.82 mV
+     - 8.19 mV
+     - 1.59%
+     - 1.89%
    * - 4
-     - 15.36 mV
-     - 11.98 mV
-     - 3.12%
+     - 6.84 mV
+     - 7.97 mV
+     - 1.59%
+     - 1.85%
    * - 5
-     - 15.08 mV
-     - 12.04 mV
-     - 3.07%
+     - 6.83 mV
+     - 8.23 mV
+     - 1.59%
+     - 1.90%
    * - 6
-     - 14.07 mV
-     - 11.48 mV
-     - 2.89%
+     - 6.43 mV
+     - 7.84 mV
+     - 1.52%
+     - 1.83%
    * - 7
-     - 14.10 mV
-     - 11.61 mV
-     - 2.89%
+     - 6.48 mV
+     - 7.90 mV
+     - 1.53%
+     - 1.84%
 
-The VDD drop of tiles 0 to 5 is over the 3% limit in top run 5. The VSS drop
-of the placements lies between 2.48% and 2.60% and passes. Top run 5 was
-built with an earlier grid, whose M8 and M9 straps were 1.6 um wide at 8 um
-pitch with one feed point on each strap under a pad. The grid described above
-replaced it and has not yet been measured on a routed top.
+Every placement passes in top run 7, with at most 1.59% on VDD and 1.90% on
+VSS. Top run 5 was built with an earlier grid, whose M8 and M9 straps were
+1.6 um wide at 8 um pitch with one feed point on each strap under a pad. Its
+top's drop was 2.21% on VDD, and the VDD drop of tiles 0 to 5 was 3.07 to
+3.14%, over the limit.
 
 Layers
 ======
@@ -614,8 +634,8 @@ Layers
    * - M8, M9
      - power only, over the whole die
 
-In top run 5 the router used M2 to M7 for the top's signals, with 1.1 mm of
-its 283.6 mm of signal wire on M7, and sign-off found no signal net above M7.
+In top run 7 the router used M2 to M7 for the top's signals, with 0.68 mm of
+its 285.0 mm of signal wire on M7, and sign-off found no signal net above M7.
 Because the block fills M1 to M7 with its cell rails, signals and grid and
 M8 and M9 with its power grid across the whole outline, no layer is left for
 wiring of the chip over it, and chip-level wires route around the block.
@@ -636,7 +656,7 @@ resets and a commit of each pair follow a return to ``func``.
 The block has 43 chains, each on its own pair of ports. Tile p has chains
 5p to 5p + 4, and the top's own logic has chains 40 to 42. No chain crosses a
 tile boundary. The lengths and inversions below are from the trace of the
-scan shift simulation on the netlist of top run 5, which flushed all chains
+scan shift simulation on the netlist of top run 7, which flushed all chains
 in 1,834 shift cycles with no compared bit wrong. The chains hold
 58,434 flops, and a full load takes 1,770 shift cycles (17.7 us at 100 MHz).
 
@@ -695,35 +715,44 @@ nor simulated, and test coverage has not been measured.
 Open items
 ==========
 
-The block misses these targets in the runs named. A later top run will
-replace the figures of this document.
+Top run 7 meets every target. Its sign-off gives SIGNOFF PASS, the tile's
+sign-off passes, and every check of ``tests/targets`` that was run on it
+passes (flat clock tree, flat timing, Vt share, floorplan and the drop of
+each placement), as do the scan shift and reset simulations on its netlist.
+
+The clock budget of the plan is still missed in one part, which is the one
+row of ``signoff/pending``. ``make top-clock-report`` on top run 7 places the
+top's flops at SS between 468.2 and 522.3 ps against tile flops of 466.5 to
+514.4 ps, so the latest of the top's flops (the core reset copies behind
+far-leaf clock buffers) arrive 8 ps after the tiles' range, where the budget
+puts them inside it. The report reads the flow's own extraction and takes
+the tile flops from the view's clock tree paths. The other parts of the
+budget are met (tile clock pins within 9.2 ps of each other, port to tile pin
+281.1 to 290.3 ps at SS), and the flat skew of 53.1 ps at SS passes its
+100 ps limit.
+
+The following were left unchecked or only partly checked.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
+     - State
      - Run
-   * - hold at FF
-     - -9.9 ps on 8 endpoints in ``shift`` (``smp_q[47]`` into
-       ``samples.captured_q[47]``), -0.5 ps on one scan path in ``func``
-     - top run 5 sign-off
-   * - slew over 0.32 ns at SS
-     - 9 pins, worst 0.468 ns
-     - top run 5 sign-off
-   * - clock slew over 60 ps at TT
-     - 6 of the top's flops, worst 74.6 ps
-     - top run 5 sign-off
-   * - skew over every flop of ``clk``
-     - 112.8 ps at SS and 103.1 ps at TT against 100 ps
-     - top run 5
-   * - static drop
-     - VDD 2.21% against the top's 2.0%, and 3.07 to 3.14% at tiles 0 to 5
-       against 3%
-     - top run 5
-   * - flat hold at FF
-     - -16.6 ps in both modes on the top's sample scan path
-     - top run 4, not run on top run 5
    * - DRC
-     - passed on the 429 of the die's 2,142 windows that sign-off checked
-     - top run 4, not run on top run 5
+     - 0 violations on the 429 of the die's 2,142 windows that sign-off
+       checked, with 771,991 markers in 17 rules that stock blocks also break
+       left unjudged
+     - top run 7 sign-off
+   * - LVS
+     - ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
+       cells' pins, no device was extracted, and the tiles were traced to
+       their pins only
+     - top run 7 sign-off
+   * - hand-off views
+     - the Liberty views carry no derates, so they read 31.5 to 55.9 ps
+       optimistic at the compared ports against sign-off
+     - top run 7, ``make handoff``
+   * - scan capture
+     - neither constrained nor simulated, and test coverage not measured
+     -

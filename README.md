@@ -76,7 +76,8 @@ Closed:
   with its supply pins on the bump array, Liberty at SS, TT and FF (one
   corner a session, no driving cell), the netlists and SPEF of both levels
   and the SDC of both modes into `build/handoff/`, checks them against the
-  sign-off runs and reads each back (`doc/integration.rst`).
+  sign-off runs and reads each back; run on run 7, with every view read back
+  (`doc/integration.rst`).
 - Integration notes for the chip team (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending` where it is a target:

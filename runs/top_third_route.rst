@@ -189,6 +189,9 @@ Not run or open
   slew row. The second was stopped by the kernel for lack of memory, while
   its mutant proofs ran beside the scan simulation's build and the flat
   clock checks. The third is the one recorded.
-- Run 6's flat timing was run only in ``func`` at SS.
+- Run 6's flat timing was run only in ``func`` at SS. Run 7's flat clock
+  check first read the parasitics of the sign-off attempt that was stopped
+  for memory; it was run again on the recorded sign-off's and gave the same
+  figures at all three corners.
 - The tile's ECO file has not been run. ``make signoff`` was not run end to
   end; its steps were run one by one here.

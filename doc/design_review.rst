@@ -146,7 +146,8 @@ runs are named as ``+test=NAME`` at the tile (T) or the top (P).
      - The acknowledge rises only 8 cycles after ``coef_ld``, once the tile
        has computed its points, so a reset before then repeats the load.
      - P ``commit_reset_sweep`` (a core reset 0 to 63 cycles after each of
-       64 commits)
+       64 commits, and 0 to 23 cycles again with the ``COMMIT`` word half a
+       core cycle later against ``clk``)
    * - R20
      - The plan's rule of double width on the trunk and H-tree gives 48 nm
        wires on M5 and 64 nm on M6 and M7, widths that the kit forbids (the

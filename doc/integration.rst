@@ -458,7 +458,9 @@ After the resets, the host programs the block as follows:
    bytes reach tile p as one set, and ``pending`` clears at most 24
    ``ring_clk`` cycles after the write while the core domain is out of reset.
    Writes of ``COMMIT`` and of the ``COEF`` registers are refused while
-   ``pending`` is set.
+   ``pending`` is set. With ``test_mode`` set both domains run on ``clk``, and
+   a commit written within 8 cycles of a ring reset that cut a load short can
+   take 8 cycles more, because the core domain first completes that load.
 #. Write each tile's ``CONTROL`` (address 0 of stop p + 1) with ``enable`` in
    bit 0 and the LLR scale g in bits [15:8], where
    :math:`g = 2048/\sigma^2` for a noise variance of :math:`\sigma^2`

@@ -672,8 +672,10 @@ def ring_edge_cycle(edge):
 
 
 SWEEP_OFFSETS = range(0, 64)
+SWEEP_REPEATS = range(0, 24)
 SWEEP_RING_CYCLES = 70
 SWEEP_TRAFFIC = 64
+COMMON_RING_CYCLES = math.lcm(CORE_PERIOD_PS, RING_PERIOD_PS) // RING_PERIOD_PS
 
 
 def top_commit_reset_sweep(depth):
@@ -683,14 +685,24 @@ def top_commit_reset_sweep(depth):
     # commit has surely taken effect, so the committed pair uses the new set
     # from then on whether the load came before the reset or again after it.
     # The steps are as far apart as the bench's ring accesses need.
+    #
+    # The request reaches the core side one cycle earlier or later depending
+    # on where the ring_clk edge falls in the core cycle, so a single pass can
+    # step over the offset at which the reset starts exactly in the cycle of
+    # the capture. The first offsets are swept again with the COMMIT word one
+    # ring_clk cycle later in the common period of the clocks, which moves
+    # that edge by 592 ps, about half a core cycle.
     run = TopRun("commit_reset_sweep", 2111, snr_db=MID_SNR_DB)
     second_channels = [random_channel(run.rng) for _ in range(PAIRS)]
     run.second_sets = [channel.coefficients() for channel in second_channels]
     channels = (run.channels, second_channels)
     sets = (run.sets, run.second_sets)
 
+    steps = ([(offset, False) for offset in SWEEP_OFFSETS]
+             + [(offset, True) for offset in SWEEP_REPEATS])
+    first_edges = {}
     edge = None
-    for step, offset in enumerate(SWEEP_OFFSETS):
+    for step, (offset, repeat) in enumerate(steps):
         pair = (3 * step) % PAIRS
         choice = 1 - (step // PAIRS) % 2
         length = 1 + step % 4
@@ -698,8 +710,11 @@ def top_commit_reset_sweep(depth):
         # traffic up to the cycle before the COMMIT word enters
         earliest = max(len(run.cycles) + SWEEP_TRAFFIC, 300)
         edge = 0 if edge is None else edge + SWEEP_RING_CYCLES
-        while ring_edge_cycle(edge) < earliest:
+        while ring_edge_cycle(edge) < earliest or (
+                repeat and (edge - first_edges[offset]) % COMMON_RING_CYCLES != 1):
             edge += 1
+        if not repeat:
+            first_edges[offset] = edge
         entry = ring_edge_cycle(edge)
         run.idle(entry - SWEEP_TRAFFIC - len(run.cycles))
         run.traffic(SWEEP_TRAFFIC)
@@ -718,9 +733,15 @@ def top_commit_reset_sweep(depth):
 
 
 def top_test_mode(depth):
-    # the bench sets test_mode, runs clk at 10 ns and holds the ring_clk pin low
+    # The bench sets test_mode, runs clk at 10 ns and holds the ring_clk pin
+    # low, so ring and core cycles coincide. At the commit cycle it commits
+    # the next pair with the set that pair already has, pulses ring_rst_n for
+    # one cycle so that the request falls just after the core side took it,
+    # and six cycles later commits this pair from the cleared bank. The
+    # default control keeps the ring reset invisible on the LLRs.
     run = TopRun("test_mode", 2112)
-    run.control = (llr_scale(run.sigma) << 8) | 1
+    pair = 4
+    run.commit = {"pair": pair, "set": model.Coefficients(0, 0, 0, 0, 0, 0, 0), "cycle": 400}
     run.traffic(1000 - TAIL_CYCLES)
     run.idle(TAIL_CYCLES)
     return run
@@ -733,10 +754,16 @@ def top_registers(depth):
     return run
 
 
+# previous points at 0, +-20 and +-28, between the corner values of the
+# extreme sets, against partial sums that saturate at +76 and -76
+SATURATION_SET = model.Coefficients(0, -128, 255, 127, 127, -80, 80)
+
+
 def top_extremes(depth):
     run = TopRun("extremes", 2109, control=(255 << 8) | 1)
-    run.sets = list(EXTREME_SETS) + [model.unpack_coefficients(run.rng.getrandbits(56))
-                                     for _ in range(PAIRS - len(EXTREME_SETS))]
+    fixed = list(EXTREME_SETS[:3]) + [SATURATION_SET] + list(EXTREME_SETS[3:])
+    run.sets = fixed + [model.unpack_coefficients(run.rng.getrandbits(56))
+                        for _ in range(PAIRS - len(fixed))]
     run.add(1, [(-128, -128)] * PAIRS)
     for _ in range(2000 - 1 - TAIL_CYCLES):
         run.add(1, [extreme_sample(run.rng) for _ in range(PAIRS)])

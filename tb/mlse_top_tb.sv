@@ -3,7 +3,7 @@ module mlse_top_tb;
   import mlse_pkg::*;
 
   localparam int RING_STOPS = 9;
-  localparam int MAX_LINES = 40960;
+  localparam int MAX_LINES = 65536;
   localparam int STIM_WIDTH = 256;
   localparam int EXPECT_WIDTH = 320;
   localparam int MAX_COMMITS = 128;
@@ -491,6 +491,42 @@ module mlse_top_tb;
     poll_tiles(label, status, 48);
   endtask
 
+  // With test_mode set both domains run on clk. The next pair is committed
+  // with its own set while the ring reset pin is low for one cycle, so the
+  // request falls just after the core side has taken it. The commit pair,
+  // committed six cycles later, must still load the cleared bank.
+  task automatic commit_after_ring_reset();
+    logic [27:0] word;
+    logic [27:0] result;
+    int unsigned word_cycle;
+    int taken;
+
+    if (coef_new[commit_pair] != 64'h0) begin
+      fail("bench: coef2.hex must give the commit pair of test_mode the cleared set");
+    end
+    word = ring_word(1'b1, 0, ADDRESS_COMMIT, 16'((commit_pair + 1) % 8));
+
+    @(posedge ring_clk);
+    ring_reset_low_seen = 1'b1;
+    ring_put(word, 1'b1, 1'b0, word_cycle);
+    repeat (6) @(negedge ring_clk);
+
+    // The bound of 24 ring cycles assumes the fast core clock of func. Here
+    // the core side first completes the load in progress, 8 cycles more.
+    commit(commit_pair, COMMIT_LIMIT + 8, 1'b1, taken);
+    $display("commit of pair %0d six cycles after a ring reset: pending cleared after %0d ring cycles", commit_pair,
+             taken);
+
+    // a stop still in reset may drop the first word
+    ring_result(word_cycle + RING_STOPS, result);
+    if (result != '0 && result != ring_after(word, 1'b1, word[15:0])) begin
+      fail($sformatf("COMMIT with the ring reset pin low came back as %h", result));
+    end
+    batch_read("COMMIT after the ring reset", 0, ADDRESS_COMMIT, 16'(commit_pair));
+    batch_read("COEF_A of the commit pair after the ring reset", 0, 3 * commit_pair, 16'h0000);
+    batch_run();
+  endtask
+
   task automatic script_commit();
     int taken;
     int falls [$];
@@ -542,6 +578,8 @@ module mlse_top_tb;
     end else if (test_name == "ring_reset_after_commit") begin
       batch_write("COMMIT", 0, ADDRESS_COMMIT, 16'(commit_pair), 1'b1);
       batch_run();
+    end else if (test_name == "test_mode") begin
+      commit_after_ring_reset();
     end else begin
       commit(commit_pair, (test_name == "core_reset") ? 400 : COMMIT_LIMIT, 1'b0, taken);
       $display("commit of pair %0d in cycle %0d: pending cleared after %0d ring cycles", commit_pair,

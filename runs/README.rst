@@ -178,7 +178,7 @@ global placement's final overflow, or global routing's once it runs.
      - 0 markers, DRC passes on the drawn windows
      - 1,645 cells
    * - :doc:`release_1_0`, both levels from a clean checkout of aa6ef10
-     - sign-off with ``--record`` and ``--release``, SIGNOFF PASS at both levels with ``--record``, the tile's ``--release`` run PASS, the top's still running
+     - sign-off with ``--record`` and ``--release``, SIGNOFF PASS at both levels with ``--record`` and with ``--release``
      - +67.7 tile, +219.3 top
      - 0
      - +7.4 tile, +8.6 top

@@ -50,9 +50,23 @@ cores 8 to 14, from 30 minutes after it.
    * - ``top-signoff`` (``--record``)
      - SIGNOFF PASS, 29 passed
      - 6,509 s
+   * - ``top-release`` (``--release``)
+     - SIGNOFF PASS, 30 passed
+     - 7,324 s
+   * - ``top-clock`` (``make top-clock-report``)
+     - pass
+     - 91 s
+   * - ``target-clock-tile``
+     - pass
+     - 157 s
+   * - ``target-clock-flat``
+     - pass
+     - 1,046 s
 
-The top's release run, the own checks and the hand-off views were still
-running when this record was first written.
+Both ``--release`` runs passed their ``record`` check (20 of 20 items), which
+compares their figures with ``runs/signoff.csv``. DRC took most of the top's
+time (6,502 s of the recorded run and 7,316 s of the release run, which ran
+side by side on 8 and 7 cores).
 
 Rebuild against the earlier runs
 ================================

@@ -18,6 +18,13 @@ below still quote, in *Top second route*. Top run 7 passes sign-off
 missed and stays on the pending list, as Open items describes. Every figure
 below names the run that measured it.
 
+Release 1.0 is commit aa6ef10. Its release run rebuilt both levels from a
+clean checkout and gave the same figures as the tile above and top run 7 in
+sign-off, in the own checks and in the ECO stage's lines (run record
+*Release 1.0*), so the figures of top run 7 below are also the release's.
+The hand-off views of release 1.0 were built from its ``--release`` sign-off
+runs.
+
 Views
 =====
 

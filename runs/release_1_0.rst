@@ -63,6 +63,48 @@ cores 8 to 14, from 30 minutes after it.
      - pass
      - 1,046 s
 
+The script runs the own checks one after another on cores 0 to 7 after the
+recorded sign-off, and builds the hand-off views last. To finish sooner, the
+own checks after flat timing and the hand-off views were also started outside
+the script as soon as the release runs ended, with the script's own targets
+and arguments, on cores 8 to 14 and on the same databases, while the
+script's flat timing ran. The table gives those runs' results, and flat
+timing's from the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - ``target-flat-timing`` (run by the script)
+     - pass in ``func`` and ``shift`` at SS and FF
+     - 3,624 s
+   * - ``target-vt``
+     - pass
+     - 11 s
+   * - ``target-floorplan``
+     - pass
+     - 2 s
+   * - ``target-ir``
+     - pass
+     - 4 s
+   * - ``target-faults``
+     - pass (each check fails on its bad input)
+     - 252 s
+   * - ``reset-netlist``
+     - pass
+     - 610 s
+   * - ``scan-shift``
+     - pass, 43 chains of the top and 5 of the tile
+     - 525 s
+   * - ``simulation-faults``
+     - pass (the scan and reset simulations fail on their bad inputs)
+     - 208 s
+   * - ``handoff`` (``make handoff`` from the ``--release`` runs)
+     - pass, every view read back
+     - about 10 minutes
+
 Both ``--release`` runs passed their ``record`` check (20 of 20 items), which
 compares their figures with ``runs/signoff.csv``. DRC took most of the top's
 time (6,502 s of the recorded run and 7,316 s of the release run, which ran
@@ -150,6 +192,46 @@ against the RTL as follows. No test catches any of them.
        line equivalent in its draw there (tile mutants 96, 99, 100, 102,
        105, 112 and 115); at the top it tried no survivor for equivalence
 
+Own checks and exit criteria
+============================
+
+Every own check gave the figures of top run 7. Flat timing in ``func`` at SS
+reads setup +70.5 ps and hold +20.4 ps, and hold at FF is +7.4 ps in both
+modes. The flat
+clock tree reads 512.1, 420.0 and 376.9 ps of insertion and 53.1, 46.2 and
+47.1 ps of skew at SS, TT and FF, and the tile alone 27.7, 27.8 and 30.0 ps of
+skew. SLVT is 17.6% of the tile's instances, 7.5% of the top's own and 17.4%
+of the die's 619,265. Every tile is R0 with 8.64 um channels.
+
+The static drop at each of the eight placements at 1.25 times peak power, on
+both rails, is in :doc:`release_1_0_drop`, written by
+``tests/targets/ir_placements.py --table`` from the release run's sign-off
+reports: at most 1.59% on VDD (tiles 0, 2, 3, 4 and 5) and 1.90% on VSS
+(tiles 1 and 5), against 3%.
+
+The scan shift simulation (``make -f tests/sim/Makefile scan-sim``) ran on
+the final netlists of the release run and flushed every chain with no
+compared bit wrong::
+
+  SCAN PASS: 43 chains, 1834 shift cycles
+  SCAN PASS: 5 chains, 1834 shift cycles
+
+The first line is the top's netlist with the eight tiles' under it, the
+second the tile alone. The four-state reset simulation on the top's final
+netlist printed ``RESET CHECK PASS`` after 1,263 core cycles and 145 ring
+cycles.
+
+The hand-off views' read-back (``build/handoff/sources.txt`` and the
+read-back logs) names the two ``--release`` runs as their sources, both
+SIGNOFF PASS with no check left out, and gives the figures that
+*Integration notes* quotes for top run 7::
+
+  abstract: outline 336.000 x 624.000 um, sign-off's die 336.000 x 624.000 um
+  abstract: 519 signal pins, 0 netlist ports without a pin, 0 pins not in the netlist
+  sign-off: clk register arrival 512.0 ps late at SS
+  worst setup through the view at SS: +317.8 ps, block/llrw[35] -> llrw[35]
+  readback liberty: PASS
+
 Not run or open
 ===============
 
@@ -162,3 +244,9 @@ Not run or open
 
 - DRC ran on the drawn windows only, 40 of 196 at the tile and 429 of 2,142
   at the top. No other draw was run.
+- When this record was written, the script was still repeating the own
+  checks after flat timing and the hand-off read-back, so its closing summary
+  line is not quoted here.
+- CI ran in a fresh clone of aa6ef10 with an empty HOME on cores 8 to 13
+  beside the tile's flow: 14 checks passed in 1,295 s, against the aim of
+  about 20 minutes.

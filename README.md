@@ -11,27 +11,29 @@ level distributes samples and coefficients, hosts a configuration register
 ring on its own clock, and packs the results onto two valid-only streams. The
 design is implemented in ASAP7 with standard cells only.
 
-![Routed top after the ECO (run 7): the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_third_route.png)
+![Routed top of release 1.0: the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_third_route.png)
 
 ## Status
 
-The tile (`mlse_tile`, 138.24 um square) passes sign-off: `signoff run
-signoff/mlse_tile.toml` gives SIGNOFF PASS, recorded in `runs/signoff.csv`.
-The top (`mlse_top`, 336 x 624 um, eight tiles) was rebuilt from synthesis
-(run 6) and repaired by the ECO stage on its routed database (run 7), and
-`signoff run signoff/mlse_top.toml` on run 7 gives SIGNOFF PASS, also recorded.
-The project's own checks of the assembled die (flat timing, flat clock,
-per-placement drop, SLVT share, floorplan, scan and reset simulations) pass
-on run 7. RTL is frozen at commit c947bf7.
+Release 1.0 is commit aa6ef10. One `RECORD=1 RELEASE=1 make signoff` from a
+clean checkout of that commit built both levels from RTL to GDS, the top's
+ECO stage included (record `runs/release_1_0.rst`). The tile (`mlse_tile`,
+138.24 um square) and the top (`mlse_top`, 336 x 624 um, eight tiles) each
+give SIGNOFF PASS, recorded in `runs/signoff.csv`, and pass again with
+`--release`. The project's own checks pass on the same databases, and the
+hand-off views were built from the release runs and read back. The drop of
+each placement is in `runs/release_1_0_drop.rst`. One budget of
+the plan's clock tree is missed and stands open in `signoff/pending` (below).
+RTL is frozen at commit c947bf7.
 
-The tile figures come from the tile built at commit 229fbd0 (*Tile: delay
-ahead of the early gates*). The top figures come from run 6, built from the flow of
-commit bf30e57 on that tile's views, and run 7, run 6 after the ECO stage of commit
-1130f4a, signed off at commit af27468 (*Top third route*). Later commits up
-to the one that carries this README change no design, flow or constraint
-file that these runs read.
+The release run reproduced the tile run of *Tile: delay ahead of the early
+gates* and top run 7 (*Top third route*): every figure that sign-off prints
+is the same, the ECO stage printed the same lines, and the picture of the
+routed die is the same file. The figures below are the release run's. Later
+commits change no design, flow or constraint file that the run read, and
+only the reason text of the row in `signoff/pending`.
 
-| Target | Limit | Tile | Top (run 7 unless named) | Measured by |
+| Target | Limit | Tile | Top | Measured by |
 |---|---|---|---|---|
 | setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +67.7 ps | +219.3 ps | sign-off |
 | hold, every corner and mode | 8 ps uncertainty | +7.4 ps | +8.6 ps | sign-off |
@@ -48,7 +50,7 @@ file that these runs read.
 | SLVT share of instances | 25% | 17.6% | 7.5% of the top's own, 17.4% of the die | tests/targets vt |
 | tile routed utilization | 54% | 54.1% | | sign-off placement |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
-| DRC and LVS | clean | passes | DRC passes on 429 of 2,142 windows that sign-off drew, LVS passes | sign-off |
+| DRC and LVS | clean | DRC passes on 40 of 196 windows that sign-off drew, LVS passes | DRC passes on 429 of 2,142 windows that sign-off drew, LVS passes | sign-off |
 | placed instances, without fill and taps | about 228,000 planned | 76,006 | 11,217 own, 619,265 on the die | tests/targets vt |
 | scan shift through every chain | every chain | 5 chains | 43 chains, 1,834 shift cycles | tests/sim scan-sim |
 | four-state reset simulation | no control output unknown | passes on the final netlist | passes on the final netlist | tests/sim reset-netlist |
@@ -71,31 +73,46 @@ Closed:
   repeaters every 100 um on long nets, and a scripted ECO stage on the routed
   database (`make top-eco`) that repairs the last hold, slew and clock-slew
   items and routes every signal net again (`runs/top_third_route.rst`).
-- The project's own checks on the final data of both levels (above).
+- The project's own checks on the final data of both levels (above), run
+  by `make signoff` on the release run's databases.
 - Hand-off views: `make handoff` writes the merged GDS, the LEF abstract
   with its supply pins on the bump array, Liberty at SS, TT and FF (one
   corner a session, no driving cell), the netlists and SPEF of both levels
   and the SDC of both modes into `build/handoff/`, checks them against the
-  sign-off runs and reads each back; run on run 7, with every view read back
-  (`doc/integration.rst`).
+  sign-off runs and reads each back; built and read back from the release
+  runs of release 1.0 (`doc/integration.rst`).
 - Integration notes for the chip team (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending` where it is a target:
+Open, with its figure in `signoff/pending`:
 - The top's latest flops (the core reset copies behind far-leaf clock
-  buffers) lie 8 ps after the tile flops' range at SS, against the clock
-  budget that they lie inside it (`top-clock-tree`). Flat skew and insertion
-  pass at every corner.
+  buffers) lie 8 ps after the tile flops' range at SS, against the plan's
+  clock budget that they lie inside it (`top-clock-tree`). Flat skew and
+  insertion pass at every corner. Three runs have approached it (top run 5
+  built the top's leaves to the tile pins, run 6 to the tile flops' arrival
+  with delay chains on early leaves, and run 7's ECO split the far clock
+  loads), and it is released open.
 
-- Surviving mutants: sign-off's mutant draws catch 29 of 30 at the tile,
-  and 26 of 30 and 16 of 20 (control) at the top. The survivors (listed in
-  each sign-off log: path-metric reset, the loader's capture and abandon
-  logic, two clamp and magnitude bits) need better tests; the check passes
-  on its own bar, but a surviving mutant is not a closed item.
+Surviving mutants, each read against the RTL:
+- Tile, 29 of 30 caught and 20 of 20 of the control draw. Survivor 14 sets
+  bit 1 of a 17-bit rotation sum to 1 ahead of an addition of 256. The
+  front end stores bits 16 to 9 of the result, and 256 has no bits set below
+  bit 8, so the change can reach a stored bit only through a carry out of
+  bits 1 to 8. Sign-off's proof gave no verdict, and no committed test or
+  proof shows that it cannot.
+- Top, 27 of 30 caught and 18 of 20 of the control draw. Survivor 1
+  (`rtl/bm_array.sv` line 35) changes a bit that a signed compare with zero
+  does not read (only bit 7 is read), survivor 22 (`rtl/proj_frontend.sv`
+  line 93) changes bit 0 of an operand of an addition of 512 whose bits
+  16 to 10 alone are stored, and survivors 26, 90 and 99 stick the
+  path-metric reset of `rtl/acs_array.sv` line 84, which sign-off proves
+  equivalent in its own draw of the tile. None of these has a test that
+  catches it, and a surviving mutant is not a closed item.
 
 Known weaknesses:
-- Sign-off's DRC of the top runs the deck on a draw of 429 of the die's
-  2,142 windows (`--seed` draws others); no other draw has been run. 771,991
-  markers in 17 rules that stock blocks break too are not judged.
+- Sign-off's DRC runs the deck on a draw of windows: 40 of the tile's 196
+  and 429 of the top's 2,142 (`--seed` draws others, and no other draw has
+  been run). 771,991 markers at the top in 17 rules that stock blocks break
+  too are not judged.
 - The Liberty views carry no OCV: `write_timing_model` ignores the SDC's
   derates, so a user must apply its own. The handed-off SDCs source the
   sign-off tool's helper file and read only where it is installed.
@@ -105,16 +122,17 @@ Known weaknesses:
   ECO file has not been run; the tile needed no ECO.
 - The far-leaf clock buffers of `flow/mlse_top/leaves.tcl` sit halfway to
   their flops, which left one flop 100 um from its buffer in run 6; the ECO
-  stage split that load. `duplicates` lists five pairs added this round: the
-  ECO's far-load split and `leaves.tcl`, the tile's and the top's ECO
-  sequences, the bump geometry of `abstract.tcl` and `bump_sources.tcl`,
-  and two short library and picture preambles.
+  stage split that load. `duplicates` lists 36 pairs, among them the ECO's
+  far-load split and `leaves.tcl`, the tile's and the top's ECO sequences,
+  and the bump geometry of `abstract.tcl` and `bump_sources.tcl`.
 - Hold buffers did not fall with the clock fix (3,179 in run 6 against 3,099
   in run 5): most sit on the top's flop-to-flop scan paths, repaired to a
   30 ps margin at FF.
-- `make signoff` has not yet been run end to end from a clean checkout; its
-  steps were run one by one for the figures above. CI was last measured at
-  18 minutes (1,099 s for 14 checks) in a fresh clone with an empty HOME on six cores, at commit 4216116.
+- CI took 1,295 s (14 checks, 21.6 minutes) in a fresh clone of aa6ef10 with
+  an empty HOME on six cores, beside the release run's tile flow on eight
+  others, against its aim of about 20 minutes. It took 1,099 s on an
+  otherwise idle machine at commit 4216116, before the top's testbench grew
+  by the commit-reset sweep.
 
 ## Tools
 
@@ -128,6 +146,7 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 |---|---|
 | `make ci` | every check of a landing (the test command of CI) |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off and the own checks on the final data |
+| `RECORD=1 RELEASE=1 make signoff` | the release run: also records both sign-offs, runs `--release` and builds the hand-off views |
 | `make tile-final tile-views` | the tile from RTL to GDS and its views |
 | `make top-final` | the top from RTL to GDS on the tile's views |
 | `make top-eco` | the ECO stage on the routed top, whose result sign-off reads |
@@ -137,11 +156,13 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 | `signoff run signoff/mlse_tile.toml` | the tile's sign-off |
 | `signoff run signoff/mlse_top.toml` | the top's sign-off (needs the tile's run under `build/signoff`) |
 
-`make signoff` chains the steps that were run one by one for the figures
-above (about five hours in all on this machine): the tile to its views and
-sign-off, the top to its ECO result and sign-off, and the own checks. It has
-not yet been run end to end from a clean checkout. `RECORD=1` writes both
-sign-off runs to `runs/signoff.csv`.
+`make signoff` builds both levels from a clean checkout to GDS, the top's ECO
+stage included, signs each off and runs the own checks on the final data. It
+took over seven hours on this machine for release 1.0 (`runs/release_1_0.rst`),
+two of them in the top's DRC.
+`RECORD=1` writes both sign-off runs to `runs/signoff.csv`, and `RELEASE=1`
+adds a `--release` run of each level and builds the hand-off views from
+those runs. Each check leaves its log and verdict in `build/release/`.
 
 ## RTL freeze
 

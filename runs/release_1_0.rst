@@ -105,6 +105,14 @@ timing's from the script.
      - pass, every view read back
      - about 10 minutes
 
+The script then ran the same checks itself on cores 0 to 7, with the same
+results (``reset-netlist`` 762 s, ``scan-shift`` 209 s, ``simulation-faults``
+199 s, ``handoff`` 105 s with the views already built), and closed with::
+
+  checks 36568 s in all, run 26781 s
+
+  19 passed, 0 failed
+
 Both ``--release`` runs passed their ``record`` check (20 of 20 items), which
 compares their figures with ``runs/signoff.csv``. DRC took most of the top's
 time (6,502 s of the recorded run and 7,316 s of the release run, which ran
@@ -244,9 +252,6 @@ Not run or open
 
 - DRC ran on the drawn windows only, 40 of 196 at the tile and 429 of 2,142
   at the top. No other draw was run.
-- When this record was written, the script was still repeating the own
-  checks after flat timing and the hand-off read-back, so its closing summary
-  line is not quoted here.
 - CI ran in a fresh clone of aa6ef10 with an empty HOME on cores 8 to 13
   beside the tile's flow: 14 checks passed in 1,295 s, against the aim of
   about 20 minutes.

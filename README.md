@@ -158,8 +158,9 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 
 `make signoff` builds both levels from a clean checkout to GDS, the top's ECO
 stage included, signs each off and runs the own checks on the final data. It
-took over seven hours on this machine for release 1.0 (`runs/release_1_0.rst`),
-two of them in the top's DRC.
+took 26,781 s (7.4 hours) on this machine for release 1.0, with 19 checks
+passed and none failed (`runs/release_1_0.rst`), two hours of it in the top's
+DRC.
 `RECORD=1` writes both sign-off runs to `runs/signoff.csv`, and `RELEASE=1`
 adds a `--release` run of each level and builds the hand-off views from
 those runs. Each check leaves its log and verdict in `build/release/`.

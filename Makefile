@@ -180,3 +180,5 @@ signoff:
 include flow/mlse_top/top.mk
 include flow/lib/eco.mk
 include flow/lib/handoff.mk
+include eco/llr_rounding/source.mk
+include eco/llr_rounding/function.mk

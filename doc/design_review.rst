@@ -165,3 +165,51 @@ runs are named as ``+test=NAME`` at the tile (T) or the top (P).
        points 3.2 um apart along each strap that lies under the 16 um pad,
        where the pad contacts it.
      - sign-off ir of the top, ``tests/targets`` ir, ``make top-grid-drop``
+
+Release 1.1
+===========
+
+The rounding change of release 1.1 was reviewed in the same way, from the
+requirements and the plan's release 1.1 section. The rounding arithmetic was
+worked at every scale and at v = -64 and 63, saturated and not, and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.0 has no spare cells, so the rounding adds standard cells
+       inside each of the eight tile placements. A top [frozen] table that
+       claimed the base layers unchanged would fail on the merged GDS or
+       prove nothing about mask reuse.
+     - serious
+     - Release 1.1 is a change of every layer inside the tile outlines. The
+       top's [frozen] table covers the top's own cells and wires, and the
+       integration notes say which layers change where.
+     - sign-off of ``mlse_top_llr_rounding`` (frozen), integration notes
+   * - E2
+     - Had the product been registered ahead of the shift, p = 16 (g = 1,
+       v = 16) and p = 24 (g = 3, v = 8) would store the same bits 15 to 4
+       while release 1.1 must give 1 and 2, so the LLRs would need new flops,
+       clock sinks and scan cells.
+     - serious
+     - The product, the bias and the clamp lie between the selected-value
+       registers and the 30 LLR output registers, so no register is added.
+     - sign-off of ``mlse_tile_llr_rounding`` (frozen clock tree, equiv
+       against the patched RTL), scan shift simulation on the ECO netlists
+   * - E3
+     - A bias taken from [p >= 0] differs from one taken from [p > 0] only
+       at p = 0, where both give 0, so a mutant of that compare survives
+       every test. At g = 16 any bias from 0 to 15 gives the release 1.0
+       result.
+     - minor
+     - The bias is 8 less the sign bit of v, with no compare. Tests run
+       scales that are not multiples of 16 with p = 8 mod 16 in both signs.
+     - T ``rounding`` (g = 24, odd v), T ``workload`` (g = 10), P
+       ``registers`` (g = 40), ``make llr-symmetry`` (every scale and value);
+       each fails on the release 1.0 RTL

@@ -485,14 +485,27 @@ k = n - D + 1 and k + 1, and when stage k was a valid stage its LLRs leave:
   i of :math:`b_k` is 1;
 - wanted bit j: :math:`v = WS_j(b_k)` of stage k.
 
-Each value is scaled by the tile's 8-bit LLR scale g and saturated to 6 bits:
+Each value is scaled by the tile's 8-bit LLR scale g, rounded half away from
+zero and saturated to 6 bits. With :math:`p = v \cdot g` and s the sign bit
+of v:
 
 .. math::
 
-   LLR = \mathrm{clamp}\big((v \cdot g) \gg 4,\; -31,\; 31\big)
+   LLR = \mathrm{clamp}\big(\mathrm{sign}(p) \cdot ((|p| + 8) \gg 4),\; -31,\; 31\big)
+       = \mathrm{clamp}\big((p + 8 - s) \gg 4,\; -31,\; 31\big)
 
-A positive LLR favours the bit at 0. A scale of 16 passes the metric
-difference through unchanged. One metric unit is 256 squared sample LSBs, so
+The scale is never negative, so s is the sign of p wherever p is not 0, and
+at p = 0 both biases give 0. The rounding is odd-symmetric: LLR(-v) =
+-LLR(v) for every v and g. A positive LLR favours the bit at 0. A scale of 16
+passes the metric difference through unchanged.
+
+Release 1.0 scaled with a floor shift, :math:`\mathrm{clamp}((v \cdot g)
+\gg 4, -31, 31)`, which favours a 1 by up to one LSB (g = 24 and v = 1 gave
++1, v = -1 gave -2). Release 1.1 gives 2 and -2 there. Every scale that is a
+multiple of 16, the reset value among them, gives the same LLRs in both
+releases. The sum p + 8 - s lies between -16,313 and 16,073, inside the
+16-bit signed product, and lies between the selected-value registers and the
+LLR output registers, so release 1.1 adds no register. One metric unit is 256 squared sample LSBs, so
 for a noise variance of :math:`\sigma^2` squared LSBs per axis the scale is
 :math:`g = 2048/\sigma^2`, set per pair by software.
 

@@ -30,6 +30,72 @@ proc input_paths {path} {
   return $found
 }
 
+# Kit libraries at SS. The condition on the clock gates' falling arc disables
+# their unconditional arc once SE is held, so no rising edge would pass. It is
+# dropped in a copy, as sign-off does.
+proc read_kit_libraries {} {
+  set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      set file $libraries/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
+      if {![file readable $file]} {
+        fail "constraints: no Liberty file $file"
+      }
+      if {$group ne "SEQ"} {
+        read_liberty $file
+        continue
+      }
+      set text [read_text $file]
+      set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+      if {[regsub -all $pattern $text {\1} text] == 0} {
+        fail "constraints: no clock gate arc to mend in $file"
+      }
+      set stream [file tempfile mended]
+      puts -nonewline $stream $text
+      close $stream
+      read_liberty $mended
+      file delete $mended
+    }
+  }
+}
+
+# analysis settings of a sign-off session
+proc analyse_as_signed_off {} {
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+}
+
+# clocks, the timing at every signal port and the worst slack, a line each
+proc constraint_figures {} {
+  # The worst slack goes first, because OpenSTA crashes on a pin's arrival
+  # asked for before the timing is updated.
+  set worst [list [list worst setup slack [worst_slack -max]] [list worst hold slack [worst_slack -min]]]
+  set lines {}
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set object [get_clocks $clock]
+    lappend lines [list clock $clock period [get_property $object period] \
+      waveform [lmap time [$object waveform] {sta::time_sta_ui $time}] \
+      sources [lsort [lmap pin [get_property $object sources] {get_full_name $pin}]] \
+      propagated [get_property $object is_propagated]]
+  }
+  set signals {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] in {input output bidirect}} {
+      dict set signals [get_full_name $port] $port
+    }
+  }
+  foreach name [lsort [dict keys $signals]] {
+    set pin [sta::get_port_pin [dict get $signals $name]]
+    set line [list port $name]
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall slack_max slack_min} {
+      lappend line $property [get_property $pin $property]
+    }
+    lappend lines $line
+  }
+  return [concat $lines $worst]
+}
+
 set part $::env(READBACK_PART)
 set signoff_run $::env(READBACK_SIGNOFF)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -323,8 +389,177 @@ switch $part {
     }
   }
 
+  signed_constraints {
+    # the project's constraints on the signed-off layout, as sign-off reads them
+    set level $::env(READBACK_LEVEL)
+    set mode $::env(READBACK_MODE)
+    set run [dict get [list mlse_top $signoff_run mlse_tile $::env(READBACK_TILE_SIGNOFF)] $level]
+    set spef $run/parasitics/SS.spef
+    foreach file [list $run/layout/final.odb $spef] {
+      if {![file readable $file]} {
+        puts "FAIL missing: $file"
+        exit 2
+      }
+    }
+    read_kit_libraries
+    if {$level eq "mlse_top"} {
+      read_liberty $::env(TILE_VIEWS)/mlse_tile.slow.lib
+    }
+    read_db $run/layout/final.odb
+    set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+    source constraints/$level.$mode.sdc
+    foreach clock [all_clocks] {
+      set_propagated_clock $clock
+    }
+    analyse_as_signed_off
+
+    # Sign-off reads the parasitics again here, because the helper's arrivals
+    # leave each net's reduced model in place, which a later load never reaches.
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+
+    set figures $::env(READBACK_OUT)/constraints/$level.$mode.signed.txt
+    file mkdir [file dirname $figures]
+    set stream [open $figures w]
+    puts $stream "# written by tests/handoff_readback.tcl from constraints/$level.$mode.sdc on $run at SS"
+    puts $stream [join [constraint_figures] \n]
+    close $stream
+    puts "constraints: $level $mode, figures of constraints/$level.$mode.sdc on $run at SS in $figures"
+  }
+
+  constraints {
+    # the plain SDC in OpenSTA alone, against the project's on the same data
+    set level $::env(READBACK_LEVEL)
+    set mode $::env(READBACK_MODE)
+    if {[file exists /opt/signoff/sdc.tcl]} {
+      fail "constraints: /opt/signoff is visible, so the plain SDC would be read with the sign-off helper at hand"
+    }
+    set sdc [view $level.$mode.sdc]
+    set signed $::env(READBACK_OUT)/constraints/$level.$mode.signed.txt
+    if {![file readable $signed]} {
+      puts "FAIL missing: $signed"
+      exit 2
+    }
+
+    # Every command must be one of OpenSTA's. Tcl's own (source, set, if) and
+    # the procedures of a helper are refused.
+    set child [interp create]
+    set tcl_commands [interp eval $child {info commands}]
+    interp delete $child
+    set known [lmap name [info commands] {expr {$name in $tcl_commands ? [continue] : $name}}]
+    lappend known list
+    set command ""
+    set number 0
+    set start 0
+    foreach line [split [read_text $sdc] \n] {
+      incr number
+      if {$command eq ""} {
+        set start $number
+        if {[regexp {^\s*(#|$)} $line]} {
+          continue
+        }
+      }
+      append command $line \n
+      if {![info complete $command]} {
+        continue
+      }
+      regsub -all {\{[^{}]*\}} $command {} bare
+      set names [lmap {match name} [regexp -all -inline {\[\s*([^\s\[\]]+)} $bare] {set name}]
+      regexp {^\s*(\S+)} $command -> first
+      foreach name [concat $names [list $first]] {
+        if {$name ni $known} {
+          fail "constraints: $sdc line $start calls $name, which is not an OpenSTA command"
+        }
+      }
+      set command ""
+    }
+    if {$command ne ""} {
+      fail "constraints: $sdc ends inside a command from line $start"
+    }
+
+    read_kit_libraries
+    if {$level eq "mlse_top"} {
+      read_liberty $::env(TILE_VIEWS)/mlse_tile.slow.lib
+    }
+    read_verilog [view $level.v]
+    link_design $level
+    read_spef [view $level.slow.spef]
+    if {[catch {read_sdc $sdc} message]} {
+      fail "constraints: $sdc: $message"
+    }
+    analyse_as_signed_off
+
+    # Written out again, the session's constraints must equal the file after
+    # its first line, so that none was lost on the way in.
+    set again $::env(READBACK_OUT)/constraints/$level.$mode.again.sdc
+    write_sdc -no_timestamp $again
+    set written [split [read_text $again] \n]
+    set given [lrange [split [read_text $sdc] \n] 1 end]
+    if {$written ne $given} {
+      set line 0
+      while {$line < [llength $given] && [lindex $written $line] eq [lindex $given $line]} {
+        incr line
+      }
+      fail "constraints: $sdc line [expr {$line + 2}] is not held as written, [lindex $given $line]"
+    }
+
+    # clocks, port timing and worst slack within 0.1 ps of the project's SDC
+    set figures [constraint_figures]
+    set stream [open $::env(READBACK_OUT)/constraints/$level.$mode.plain.txt w]
+    puts $stream "# written by tests/handoff_readback.tcl from $sdc in OpenSTA alone"
+    puts $stream [join $figures \n]
+    close $stream
+    set reference {}
+    foreach line [lrange [split [string trim [read_text $signed]] \n] 1 end] {
+      dict set reference [lrange $line 0 1] $line
+    }
+    set plain {}
+    foreach line $figures {
+      dict set plain [lrange $line 0 1] $line
+    }
+    set differences {}
+    foreach key [lsort -unique [concat [dict keys $reference] [dict keys $plain]]] {
+      if {![dict exists $reference $key] || ![dict exists $plain $key]} {
+        lappend differences "$key in one session only"
+        continue
+      }
+      set theirs [lrange [dict get $reference $key] 2 end]
+      foreach {property values} [lrange [dict get $plain $key] 2 end] {
+        set others [expr {[dict exists $theirs $property] ? [dict get $theirs $property] : "none"}]
+        set same [expr {[llength $values] == [llength $others]}]
+        foreach value $values other $others {
+          # Tcl may spell an infinite slack INF or Inf once it has read it as a number.
+          if {![string equal -nocase $value $other]} {
+            set numbers [expr {[string is double -strict $value] && [string is double -strict $other]}]
+            set same [expr {$same && $numbers && abs($value - $other) <= 0.1}]
+          }
+        }
+        if {!$same} {
+          lappend differences "$key $property $values against $others"
+        }
+      }
+    }
+    set clocks [llength [lsearch -all -index 0 $figures clock]]
+    set port_count [llength [lsearch -all -index 0 $figures port]]
+    foreach check {setup hold} {
+      puts [format "constraints: %s %s, worst %s %+.1f ps in OpenSTA alone, %+.1f ps with the project's SDC" $level $mode \
+        $check [lindex [dict get $plain [list worst $check]] end] [lindex [dict get $reference [list worst $check]] end]]
+    }
+    set clocks [expr {$clocks == 1 ? "1 clock" : "$clocks clocks"}]
+    puts "constraints: $level $mode, $clocks and $port_count ports compared, [llength $differences] differences over 0.1 ps"
+    if {[llength $differences]} {
+      fail "constraints: $level $mode differs from the project's SDC: [join [lrange $differences 0 4] {; }]"
+    }
+  }
+
   default {
-    fail "READBACK_PART $part: abstract, liberty or netlist expected"
+    fail "READBACK_PART $part: abstract, liberty, netlist, signed_constraints or constraints expected"
   }
 }
 puts "readback $part: PASS"

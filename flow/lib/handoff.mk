@@ -1,6 +1,8 @@
 # hand-off views of mlse_top, from the routed top and the sign-off runs of both levels
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP ?= build/mlse_top/eco/results
+# the signed-off GDS of the top, which a later release can take from elsewhere
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP)/6_final.gds
 HANDOFF_TOP_SIGNOFF ?= build/signoff/mlse_top
 HANDOFF_TILE_SIGNOFF ?= build/signoff/mlse_tile
 HANDOFF_CPUS ?= $(TOP_CPUS)
@@ -27,7 +29,7 @@ handoff: $(handoff_views) $(HANDOFF_DIR)/sources.txt handoff-readback
 # which sign-off runs the views come from; every input that they share must be the same file
 $(HANDOFF_DIR)/sources.txt: $(handoff_views) $(HANDOFF_TOP_SIGNOFF)/report.json $(HANDOFF_TILE_SIGNOFF)/report.json \
   flow/lib/signed_inputs.py
-	$(PYTHON) flow/lib/signed_inputs.py $(HANDOFF_TOP_SIGNOFF)/report.json $(handoff_database) $(HANDOFF_TOP)/6_final.gds \
+	$(PYTHON) flow/lib/signed_inputs.py $(HANDOFF_TOP_SIGNOFF)/report.json $(handoff_database) $(HANDOFF_TOP_GDS) \
 	  $(top_tile_views) $(top_views)/mlse_tile.gds constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc > $@.new \
 	  || { cat $@.new; exit 1; }
 	$(PYTHON) flow/lib/signed_inputs.py $(HANDOFF_TILE_SIGNOFF)/report.json $(top_views)/mlse_tile.gds \
@@ -37,10 +39,10 @@ $(HANDOFF_DIR)/sources.txt: $(handoff_views) $(HANDOFF_TOP_SIGNOFF)/report.json 
 	mv $@.new $@
 	cat $@
 
-$(HANDOFF_DIR)/mlse_top.gds: $(handoff_top_built) $(handoff_tile_built) $(HANDOFF_TOP)/6_final.gds $(top_views)/mlse_tile.gds \
+$(HANDOFF_DIR)/mlse_top.gds: $(handoff_top_built) $(handoff_tile_built) $(HANDOFF_TOP_GDS) $(top_views)/mlse_tile.gds \
   flow/lib/merge_gds.py
 	mkdir -p $(HANDOFF_DIR)
-	$(handoff_pinning) $(PYTHON_EXE) flow/lib/merge_gds.py $(HANDOFF_TOP)/6_final.gds $(top_views)/mlse_tile.gds mlse_tile $@
+	$(handoff_pinning) $(PYTHON_EXE) flow/lib/merge_gds.py $(HANDOFF_TOP_GDS) $(top_views)/mlse_tile.gds mlse_tile $@
 
 $(HANDOFF_DIR)/mlse_top.lef: $(handoff_top_built) $(handoff_database) flow/mlse_top/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)
@@ -76,11 +78,30 @@ $(handoff_spefs) &: $(handoff_signed_spefs)
 	  cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$$process.spef $(HANDOFF_DIR)/mlse_tile.$$corner.spef || exit 1; \
 	done
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+# Plain SDC, written by OpenSTA from the project's constraints on the layout
+# and parasitics that sign-off timed, so that the reference pins that the
+# sign-off helper picks are named and the file reads without the helper.
+# The run's database is read rather than its netlist, because OpenROAD names
+# a linked netlist's flat instances otherwise than the SPEF does, and the
+# helper needs the database to leave the tiles out of the registers.
+handoff_plain_sdc = PLAIN_CONSTRAINTS=$< PLAIN_FILE=$@ PLAIN_DATABASE=$(1)/layout/final.odb PLAIN_SPEF=$(1)/parasitics/SS.spef \
+  PLAIN_MACRO_LIBS='$(2)' FLOW_HOME=$(FLOW_HOME) \
+  $(handoff_pinning) openroad -no_init -exit -no_splash -threads 1 flow/lib/plain_sdc.tcl > $@.log || { tail -5 $@.log; exit 1; }
+
+$(filter $(HANDOFF_DIR)/mlse_top.%,$(handoff_sdcs)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/lib/plain_sdc.tcl $(handoff_tile_built) $(top_views)/mlse_tile.slow.lib \
+  $(HANDOFF_TOP_SIGNOFF)/layout/final.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef
 	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	$(call handoff_plain_sdc,$(HANDOFF_TOP_SIGNOFF),$(top_views)/mlse_tile.slow.lib)
+
+$(filter $(HANDOFF_DIR)/mlse_tile.%,$(handoff_sdcs)): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc flow/lib/plain_sdc.tcl \
+  $(HANDOFF_TILE_SIGNOFF)/layout/final.odb $(HANDOFF_TILE_SIGNOFF)/parasitics/SS.spef
+	mkdir -p $(HANDOFF_DIR)
+	$(call handoff_plain_sdc,$(HANDOFF_TILE_SIGNOFF))
 
 # each view read back by the tool that would use it
+# OpenSTA reads each plain SDC with a tmpfs mounted over /opt/signoff, so that
+# the helper is out of reach, and compares it with the project's SDC read as
+# sign-off reads it.
 handoff-readback: $(handoff_views)
 	$(handoff_pinning) $(PYTHON_EXE) tests/handoff_readback.py $(HANDOFF_DIR) $(HANDOFF_TOP_SIGNOFF)
 	for session in openroad:abstract sta:liberty sta:netlist; do \
@@ -90,4 +111,16 @@ handoff-readback: $(handoff_views)
 	    > $(HANDOFF_DIR)/readback_$$part.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|PASS|readback|abstract|liberty|netlist|parasitics|sign-off|port|worst|not compared)' $(HANDOFF_DIR)/readback_$$part.log; \
 	  [ $$status -eq 0 ] || exit 1; \
+	done
+	for view in mlse_top.func mlse_top.shift mlse_tile.func mlse_tile.shift; do \
+	  for session in openroad:signed_constraints sta:constraints; do \
+	    tool=$${session%:*}; part=$${session#*:}; log=$(HANDOFF_DIR)/readback_$$view.$$part.log; \
+	    command="$$tool -no_init -exit -no_splash -threads 1 tests/handoff_readback.tcl"; \
+	    [ $$part = constraints ] && command="unshare -m sh -c 'mount -t tmpfs none /opt/signoff && exec $$command'"; \
+	    READBACK_PART=$$part READBACK_LEVEL=$${view%.*} READBACK_MODE=$${view#*.} HANDOFF_DIR=$(HANDOFF_DIR) \
+	      READBACK_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) READBACK_TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) READBACK_OUT=$(HANDOFF_DIR) \
+	      TILE_VIEWS=$(top_views) FLOW_HOME=$(FLOW_HOME) $(handoff_pinning) sh -c "$$command" > $$log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|constraints|readback)' $$log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	  done; \
 	done

@@ -182,3 +182,5 @@ include flow/lib/eco.mk
 include flow/lib/handoff.mk
 include eco/llr_rounding/source.mk
 include eco/llr_rounding/function.mk
+include eco/llr_rounding/tile.mk
+include eco/llr_rounding/top.mk

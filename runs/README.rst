@@ -185,3 +185,11 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 0 markers, DRC passes on the drawn windows
      - 9,949 and 1,645 cells
+   * - :doc:`release_1_1_eco`, tile ECO on release 1.0's routed tile
+     - cones spliced and placed; detailed routing stopped, not converging
+     - +67.7 before
+     - 0 before
+     - +7.4 before
+     - 191 to 482 (global route)
+     - 2.26 million router markers after the first pass, then a crash
+     - 2,512 cells added, 2,215 removed

@@ -30,8 +30,20 @@ The release run reproduced the tile run of *Tile: delay ahead of the early
 gates* and top run 7 (*Top third route*): every figure that sign-off prints
 is the same, the ECO stage printed the same lines, and the picture of the
 routed die is the same file. The figures below are the release run's. Later
-commits change no design, flow or constraint file that the run read, and
-only the reason text of the row in `signoff/pending`.
+commits change no design, flow or constraint file that release 1.0's
+databases are built from. They add release 1.1 beside it, and the hand-off
+now writes plain SDC in place of copies of the project's.
+
+Release 1.1 is in progress and not built. It rounds each LLR half away
+from zero (`doc/specification.rst`, symbol decision and LLRs) and is made as
+an ECO on release 1.0's databases: the change lies as patches in
+`eco/llr_rounding/`, which `make llr-source` applies to a copy under
+`build/`. Its function passes at both levels (benches, coverage, mutants,
+an exhaustive check of `llr_former`, each failing on the release 1.0 RTL),
+but the tile's ECO stage does not route yet (record
+`runs/release_1_1_eco.rst`, item `llr-rounding-eco` in `signoff/pending`),
+so release 1.1 has no database, views or sign-off, and the table below is
+release 1.0's. The figures of this paragraph come from commit 6f13874.
 
 | Target | Limit | Tile | Top | Measured by |
 |---|---|---|---|---|
@@ -91,6 +103,14 @@ Open, with its figure in `signoff/pending`:
   built the top's leaves to the tile pins, run 6 to the tile flops' arrival
   with delay chains on early leaves, and run 7's ECO split the far clock
   loads), and it is released open.
+- Release 1.1's tile ECO (`llr-rounding-eco`). `make llr-tile-eco` splices
+  the new cones of the 30 LLR registers into the routed release 1.0 tile
+  (2,512 cells added, 2,215 removed, no start cell moved), but detailed
+  routing with the wires of every other net kept passed 870,000 markers at
+  30% of its first pass in each of five runs and then crashed. The next
+  attempt routes the changed nets with the other nets held as special wires.
+  Until then no 1.1 sign-off, own check, hand-off view or release run
+  exists, and the DRC windows of a second draw are not counted.
 
 Surviving mutants, each read against the RTL:
 - Tile, 29 of 30 caught and 20 of 20 of the control draw. Survivor 14 sets
@@ -107,6 +127,11 @@ Surviving mutants, each read against the RTL:
   path-metric reset of `rtl/acs_array.sv` line 84, which sign-off proves
   equivalent in its own draw of the tile. None of these has a test that
   catches it, and a surviving mutant is not a closed item.
+- Release 1.1, default draw: the same survivors, and top 10, bit 4 of the
+  rounding bias stuck at 0, a bit that is 0 in every cycle (the bias is 8 or
+  7). With `--seed 2` (mutants alone) the tile caught 27 of 30 and 20 of 20
+  and the top 28 of 30 and 16 of 20; those survivors (tile 9, 22, 28; top 3,
+  29, 91, 93, 94, 105) have not been read yet.
 
 Known weaknesses:
 - Sign-off's DRC runs the deck on a draw of windows: 40 of the tile's 196
@@ -114,8 +139,16 @@ Known weaknesses:
   been run). 771,991 markers at the top in 17 rules that stock blocks break
   too are not judged.
 - The Liberty views carry no OCV: `write_timing_model` ignores the SDC's
-  derates, so a user must apply its own. The handed-off SDCs source the
-  sign-off tool's helper file and read only where it is installed.
+  derates, so a user must apply its own. The handed-off SDCs are now plain
+  OpenSTA constraints written on the signed-off layout at SS and read back
+  with the sign-off tool hidden (`flow/lib/plain_sdc.tcl`). Their reference
+  pins are SS's choice, so at FF the top's shift hold reads 6 ps better than
+  with the project's SDC; the hand-off with them has run only on trial
+  sign-off folders.
+- Release 1.1's files.synth is release 1.0's netlist with module
+  `llr_former` from the patched synthesis, because synthesizing the whole
+  patched tile also changed `acs_array` and `sova_window`, whose RTL is
+  unchanged. The splice has not yet been proved equivalent.
 - The ECO stage destroys the wires of every signal net and routes the whole
   block again on the kept guides (about 25 minutes for the top), because
   routing only the changed nets left over 145,000 router markers. The tile's
@@ -128,7 +161,9 @@ Known weaknesses:
 - Hold buffers did not fall with the clock fix (3,179 in run 6 against 3,099
   in run 5): most sit on the top's flop-to-flop scan paths, repaired to a
   30 ps margin at FF.
-- CI took 1,295 s (14 checks, 21.6 minutes) in a fresh clone of aa6ef10 with
+- CI took 922 s (17 checks, 15.4 minutes) at commit 6f13874 in a fresh
+  clone with an empty HOME on six cores, on an otherwise idle machine; it
+  now checks release 1.1's function. Earlier, CI took 1,295 s (14 checks, 21.6 minutes) in a fresh clone of aa6ef10 with
   an empty HOME on six cores, beside the release run's tile flow on eight
   others, against its aim of about 20 minutes. It took 1,099 s on an
   otherwise idle machine at commit 4216116, before the top's testbench grew
@@ -145,7 +180,7 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 | Command | What it does |
 |---|---|
 | `make ci` | every check of a landing (the test command of CI) |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off and the own checks on the final data |
+| `make signoff` | release 1.0 from a clean checkout to GDS, then release 1.1's ECO, its sign-off and the own checks on its data |
 | `RECORD=1 RELEASE=1 make signoff` | the release run: also records both sign-offs, runs `--release` and builds the hand-off views |
 | `make tile-final tile-views` | the tile from RTL to GDS and its views |
 | `make top-final` | the top from RTL to GDS on the tile's views |
@@ -153,12 +188,16 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 | `make handoff` | the hand-off views of `mlse_top` into `build/handoff/`, read back once |
 | `make top-die-picture` | the picture of the routed die above |
 | `make cases` | the test cases from the reference model |
+| `make llr-source` | release 1.1's sources: the patches of `eco/llr_rounding` applied to a copy under `build/llr_rounding/source` |
+| `make llr-symmetry` | every scale and value through release 1.1's `llr_former` |
+| `make llr-tile-eco` | release 1.1's ECO stage on the routed release 1.0 tile (does not route yet) |
 | `signoff run signoff/mlse_tile.toml` | the tile's sign-off |
 | `signoff run signoff/mlse_top.toml` | the top's sign-off (needs the tile's run under `build/signoff`) |
 
-`make signoff` builds both levels from a clean checkout to GDS, the top's ECO
-stage included, signs each off and runs the own checks on the final data. It
-took 26,781 s (7.4 hours) on this machine for release 1.0, with 19 checks
+`make signoff` now builds release 1.0 at both levels from a clean checkout,
+then release 1.1's ECO, signs off the 1.1 configurations and runs the own
+checks on the 1.1 data; it stops at the tile's ECO stage until that routes.
+For release 1.0, the same command (commit aa6ef10) took 26,781 s (7.4 hours) on this machine for release 1.0, with 19 checks
 passed and none failed (`runs/release_1_0.rst`), two hours of it in the top's
 DRC.
 `RECORD=1` writes both sign-off runs to `runs/signoff.csv`, and `RELEASE=1`

@@ -68,6 +68,13 @@ def sign_counts(outputs, labels):
     return counts
 
 
+def rounded_llr(value, scale):
+    """Half away from zero on the magnitude, then the sign, then the clamp."""
+    product = value * scale
+    magnitude = (abs(product) + 8) >> 4
+    return max(-31, min(31, -magnitude if product < 0 else magnitude))
+
+
 def traceback_decoder(stimulus, depth, scale):
     """Second decoder: unbounded metrics and traceback, no pipeline, no register exchange."""
     metrics = [0] * 8
@@ -118,8 +125,8 @@ def traceback_decoder(stimulus, depth, scale):
             values = [stages[-depth + 1][1][next_label][bit] * (-1 if (label >> bit) & 1 else 1)
                       for bit in range(3)]
             wanted = [oldest[2][label][1], oldest[2][label][0]]
-            clamp = [min(max((value * scale) >> 4, -31), 31) for value in wanted + values]
-            outputs.append((cycle + 10, clamp[:2], clamp[2:]))
+            scaled = [rounded_llr(value, scale) for value in wanted + values]
+            outputs.append((cycle + 10, scaled[:2], scaled[2:]))
     return outputs, largest
 
 
@@ -315,9 +322,25 @@ def main():
           leaving[-1] == 106 and leaving[-8:] == list(range(99, 107)), f"last LLR {leaving[-1]}")
 
     # LLR scaling, saturation and packing
-    cases = {(63, 255): 31, (-63, 255): -31, (-1, 1): -1, (5, 16): 5, (-32, 16): -31, (21, 8): 10}
-    check("LLR scale and saturation",
-          all(model.scale_llr(value, scale) == result for (value, scale), result in cases.items()))
+    cases = {(63, 255): 31, (-63, 255): -31, (-1, 1): 0, (-1, 8): -1, (1, 8): 1, (5, 16): 5,
+             (-32, 16): -31, (21, 8): 11, (1, 24): 2, (-1, 24): -2, (-20, 24): -30, (-21, 24): -31,
+             (0, 255): 0}
+    wrong = {key: model.scale_llr(*key) for key, result in cases.items()
+             if model.scale_llr(*key) != result}
+    check("LLR scale, rounding and saturation", not wrong, str(wrong) if wrong else "")
+
+    # rounding over every scale and value
+    pairs = [(value, scale) for scale in range(256) for value in range(-63, 64)]
+    odd = [pair for pair in pairs if model.scale_llr(-pair[0], pair[1]) != -model.scale_llr(*pair)]
+    check("LLR(-v) = -LLR(v) for every scale and every v in [-63, 63]", not odd,
+          f"first exception v = {odd[0][0]}, g = {odd[0][1]}" if odd else f"{len(pairs)} pairs")
+    other = [pair for pair in pairs if model.scale_llr(*pair) != rounded_llr(*pair)]
+    check("scaling equals clamp(sign(p) ((|p| + 8) >> 4))", not other,
+          f"first exception v = {other[0][0]}, g = {other[0][1]}" if other else "")
+    changed = [pair for pair in pairs if pair[1] % 16 == 0
+               and model.scale_llr(*pair) != min(max((pair[0] * pair[1]) >> 4, -31), 31)]
+    check("scales that are multiples of 16 keep the floor-shift LLRs", not changed,
+          f"first exception v = {changed[0][0]}, g = {changed[0][1]}" if changed else "")
     check("coefficient and LLR packing",
           model.unpack_coefficients(model.pack_coefficients(gen_cases.EXTREME_SETS[1]))
           == gen_cases.EXTREME_SETS[1]

@@ -2,6 +2,7 @@
 """Bit-exact, cycle-level model of the Linz-MLSE tile and top at their pins."""
 
 import argparse
+import collections
 import functools
 import os
 import re
@@ -209,7 +210,10 @@ def best_state(path_metrics):
 # LLR formation
 
 def scale_llr(value, scale):
-    return min(max((value * scale) >> 4, -LLR_MAX), LLR_MAX)
+    # Round half away from zero. The bias is 8 less the sign bit of the
+    # value, which is the sign of the product wherever the product is not 0.
+    bias = 8 - (value < 0)
+    return min(max((value * scale + bias) >> 4, -LLR_MAX), LLR_MAX)
 
 
 def pack_llrs(values):
@@ -253,6 +257,7 @@ class Tile:
         self.survivors = [[t] * depth for t in range(STATES)]
         self.window = [Stage(False, [[0, 0, 0]] * STATES, [(0, 0)] * STATES)] * depth
         self.former = [IDLE] * FORMER_STAGES
+        self.scaled_values = collections.Counter()
 
     def load(self, coefficients):
         self.coefficients = coefficients
@@ -346,10 +351,12 @@ class Tile:
             value = following.reliabilities[next_label][bit]
             if (label >> bit) & 1:
                 value = -value
-            interferer.append(scale_llr(value, self.scale))
+            interferer.append(value)
         wanted_bit1, wanted_bit0 = oldest.soft[label]
-        wanted = [scale_llr(wanted_bit0, self.scale), scale_llr(wanted_bit1, self.scale)]
-        return Output(True, pack_llrs(wanted), pack_llrs(interferer))
+        wanted = [wanted_bit0, wanted_bit1]
+        self.scaled_values.update(wanted + interferer)
+        return Output(True, pack_llrs([scale_llr(value, self.scale) for value in wanted]),
+                      pack_llrs([scale_llr(value, self.scale) for value in interferer]))
 
 
 class Top:

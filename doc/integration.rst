@@ -481,11 +481,9 @@ After the resets, the host programs the block as follows:
 #. Write ``COMMIT`` (address 28) with p in bits [2:0], and read ``STATUS``
    (address 29) until ``pending`` reads 0 before the next commit. The seven
    bytes reach tile p as one set, and ``pending`` clears at most 24
-   ``ring_clk`` cycles after the write while the core domain is out of reset.
-   Writes of ``COMMIT`` and of the ``COEF`` registers are refused while
-   ``pending`` is set. With ``test_mode`` set both domains run on ``clk``, and
-   a commit written within 8 cycles of a ring reset that cut a load short can
-   take 8 cycles more, because the core domain first completes that load.
+   ``ring_clk`` cycles after the later of the write and the end of a core
+   reset. Writes of ``COMMIT`` and of the ``COEF`` registers are refused
+   while ``pending`` is set.
 #. Write each tile's ``CONTROL`` (address 0 of stop p + 1) with ``enable`` in
    bit 0 and the LLR scale g in bits [15:8], where
    :math:`g = 2048/\sigma^2` for a noise variance of :math:`\sigma^2`
@@ -505,8 +503,9 @@ read zero.
 
 A write that meets a busy handshake is refused, leaves the register unchanged
 and returns on ``ring_out`` with ``ack`` clear, and the host repeats it. A
-word addressed past the last stop (a hop count of 9 or more) also returns
-with ``ack`` clear. The hop count on return tells the two apart, because every
+word addressed past the last stop (a hop count of 9 or more) is served by no
+stop and returns with ``ack`` as it entered, so clear when it was sent
+clear. The hop count on return tells the two apart, because every
 stop decrements it modulo 16. A word for stop h returns with h + 7 (7 to 15),
 and a word addressed past the last stop returns with 0 to 6.
 

@@ -89,7 +89,10 @@ Top level ports
      - in
      - 1
      - static
-     - 1 in ``shift``: the ring domain is clocked from ``clk``
+     - 1 in ``shift``, where the ring domain is clocked from ``clk``.
+       ``test_mode`` 1 with ``scan_en`` 0 is for tests only and is not timed
+       in ``func``. It runs both domains on ``clk`` at the ``shift`` period,
+       and every ``ring_clk`` bound then counts ``clk`` cycles.
    * - ``scan_en``
      - in
      - 1
@@ -306,7 +309,7 @@ read returns the register's value as it was at the start of the cycle, and
 sets ``ack``. A write that the stop accepts updates the register at the end
 of the cycle and sets ``ack``. A write that the stop refuses leaves the
 register unchanged and ``ack`` clear. A word with ``hop`` of 9 or more at
-``ring_in`` is served by no stop and leaves with ``ack`` clear.
+``ring_in`` is served by no stop and leaves with ``ack`` as it entered.
 
 A tile registers its ``ring_rst_n`` pin, so its stop acts on a level of the
 pin one ``ring_clk`` cycle later: the word on ``ring_in`` in the first cycle
@@ -346,13 +349,15 @@ A write of ``CONTROL`` is accepted only while the control transfer is idle:
 no request raised, no acknowledge still seen, nothing waiting to be sent, and
 the core side seen as configured. Otherwise it is refused. After a ring reset
 the default control is waiting to be sent, so ``CONTROL`` writes are refused
-until it has been delivered, which takes at most 16 ``ring_clk`` cycles while
-the core domain is out of reset.
+until it has been delivered, which takes at most 16 ``ring_clk`` cycles, and
+accepted again at most 24 ``ring_clk`` cycles after the reset stops acting,
+while the core domain is out of reset.
 
 An accepted write takes effect in the core domain at most 16 ``ring_clk``
 cycles later. From then on, samples are accepted with the new ``enable`` and
 LLRs are formed with the new ``scale``. Which symbols in flight at that time
-use the old ``scale`` is not specified.
+use the old ``scale`` is not specified. An accepted write leaves ``CONTROL``
+busy for at most 16 ``ring_clk`` cycles while the core domain is out of reset.
 
 ``STATUS`` is a copy of the core side, renewed continuously. It reflects a
 change of the core side at most 16 ``ring_clk`` cycles later. A ring reset
@@ -403,14 +408,20 @@ Top registers
 Addresses 30 and 31 are unmapped. p runs from 0 to 7 and q from 0 to 3.
 
 A write of ``COMMIT`` with pair p in [2:0] is accepted when no commit is
-pending. It sets ``pending`` and sends pair p's seven bytes to tile p. The
-core side pulses tile p's ``coef_ld`` once, and ``pending`` clears at most
-24 ``ring_clk`` cycles after the write while the core domain is out of reset.
-If the core domain is in reset, ``pending`` stays set and the load happens
-after the reset ends. While ``pending`` is set, writes of ``COMMIT`` and of
-every ``COEF`` register are refused, so the set being sent cannot change. A
-ring reset clears ``pending``. If the core side had already taken the request,
-the load is carried out; otherwise it is not.
+pending, and bits [15:3] of the written data are ignored. It sets ``pending``
+and sends pair p's seven bytes to tile p. The core side pulses tile p's
+``coef_ld`` once. A read of ``STATUS`` served 24 or more ``ring_clk`` cycles
+after the ``COMMIT`` write reads ``pending`` 0, with the cycles counted from
+the later of the write and the end of a core reset. With ``test_mode`` 1 and
+``scan_en`` 0, a commit written within 8 cycles of a ring reset that cut a
+load short takes 8 cycles more, because the core domain first completes that
+load. If the core domain is in reset, ``pending`` stays set and the load
+happens after the reset ends. While ``pending`` is set, writes of ``COMMIT``
+and of every ``COEF`` register are refused, so the set being sent cannot
+change. A ring reset clears ``pending``. If the core side had already taken
+the request, the load is carried out; otherwise it is not. A ring reset that
+acts 3 or more ``ring_clk`` cycles after the write, with the core domain out
+of reset, leaves the load carried out.
 
 Order of events
 ===============

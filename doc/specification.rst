@@ -55,8 +55,9 @@ that of its run 4 (run record *Top second route*). Sizes_ gives both by unit.
      - ring, asynchronous to ``clk``
 
 The two modes are ``func`` (``test_mode`` and ``scan_en`` at 0) and ``shift``
-(both at 1). In ``shift`` a test clock mux at the top drives the ring domain
-from ``clk``, so every scan chain shifts on the ``clk`` pin at 100 MHz.
+(both at 1). While ``test_mode`` is 1 a test clock mux at the top drives the
+ring domain from ``clk``, so in ``shift`` every scan chain shifts on the
+``clk`` pin at 100 MHz.
 
 Sizes
 -----
@@ -625,18 +626,19 @@ acknowledge is clear. It then writes the register or replaces the data with
 the register's value, and sets acknowledge, unless it refuses the word. Every
 stop decrements the hop count of every valid word modulo 16, so a word served
 at stop j is never served again, and a word with a hop count of 9 or more
-leaves ``ring_out`` with acknowledge clear. Invalid words pass unchanged.
+leaves ``ring_out`` with acknowledge as it entered. Invalid words pass
+unchanged.
 
 Handshakes
 ----------
 
 Ring to core transfers (a coefficient commit at the top, a control write in a
 tile) use a four-phase handshake. The ring side holds the data, raises a
-request, and refuses writes that would change the data until the acknowledge
-has been seen to fall. The core side synchronizes the request with two flops,
-captures the data when the synchronized request is high and its own
-acknowledge is low, and raises the acknowledge once the transfer has taken
-effect. The data path of the crossing is bounded to one core period.
+request, and refuses every write of the registers that hold the data until
+the acknowledge has been seen to fall. The core side synchronizes the request
+with two flops, captures the data when the synchronized request is high and
+its own acknowledge is low, and raises the acknowledge once the transfer has
+taken effect. The data path of the crossing is bounded to one core period.
 
 .. list-table::
    :header-rows: 1

@@ -37,10 +37,24 @@ WANTED = [complex(1 - 2 * (m >> 1), 1 - 2 * (m & 1)) for m in range(4)]
 PHASE_INDEX = (0, 1, 3, 2, 7, 6, 4, 5)
 INTERFERER = [cmath.exp(1j * math.pi * q / 4) for q in PHASE_INDEX]
 
-# wanted-carrier Es/N0 in dB: the low one is the peak workload
+# wanted-carrier Es/N0 in dB: the low one is the peak workload of the tile
 LOW_SNR_DB = 10.0
 MID_SNR_DB = 16.0
 HIGH_SNR_DB = 26.0
+
+# signal model of the top workload, on which the testbench measures the LLR
+# calibration: amplitude, |h0| and |h1| limits, spacing of the 32 joint
+# points and noise sigma per axis, all in sample LSBs
+CALIBRATION_AMPLITUDE = (52, 64)
+CALIBRATION_H0 = (28.0, 44.0)
+CALIBRATION_H1 = 7.0
+CALIBRATION_SPACING = 28.0
+CALIBRATION_SIGMA = (14.0, 21.0)
+
+# the long core reset of the top core_reset run: first cycle, and the range
+# of its length in ring_clk cycles
+LONG_RESET_START = 2482
+LONG_RESET_RING_CYCLES = (30, 130)
 
 
 def quantize(value, low=-128, high=127):
@@ -80,6 +94,24 @@ def random_channel(rng, low=42.0, high=54.0):
         if joint_distance(amplitude, h0) >= 0.5 * amplitude:
             break
     h1 = amplitude * rng.uniform(0.08, 0.22) * cmath.exp(1j * rng.uniform(0, 2 * math.pi))
+    return Channel(amplitude, rng.uniform(0, 2 * math.pi), h0, h1)
+
+
+def calibration_channel(rng):
+    # Integer gains, so that the coefficient set holds the channel exactly.
+    # The 28 LSB spacing of the joint points needs |h0| of at least 36.6.
+    amplitude = rng.randrange(CALIBRATION_AMPLITUDE[0], CALIBRATION_AMPLITUDE[1] + 1)
+    while True:
+        h0 = cmath.rect(rng.uniform(*CALIBRATION_H0), rng.uniform(0, 2 * math.pi))
+        h0 = complex(round(h0.real), round(h0.imag))
+        if (CALIBRATION_H0[0] <= abs(h0) <= CALIBRATION_H0[1]
+                and joint_distance(amplitude, h0) >= CALIBRATION_SPACING):
+            break
+    while True:
+        h1 = cmath.rect(rng.uniform(0, CALIBRATION_H1), rng.uniform(0, 2 * math.pi))
+        h1 = complex(round(h1.real), round(h1.imag))
+        if abs(h1) < CALIBRATION_H1:
+            break
     return Channel(amplitude, rng.uniform(0, 2 * math.pi), h0, h1)
 
 
@@ -568,22 +600,27 @@ TILE_RUNS = (tile_workload, tile_high_snr, tile_gaps, tile_core_reset, tile_ring
 
 class TopRun:
     def __init__(self, name, seed, control=model.DEFAULT_CONTROL, enable_mask=0xFF,
-                 snr_db=LOW_SNR_DB):
+                 snr_db=LOW_SNR_DB, channel=random_channel, sigma_range=None):
         self.name = name
         self.seed = seed
         self.control = control
         self.enable_mask = enable_mask
         self.rng = random.Random(seed)
         self.cycles = []
-        self.channels = [random_channel(self.rng) for _ in range(PAIRS)]
-        mean_amplitude = sum(channel.amplitude for channel in self.channels) / PAIRS
-        self.sigma = noise_sigma(mean_amplitude, snr_db)
+        self.channels = [channel(self.rng) for _ in range(PAIRS)]
+        if sigma_range is None:
+            mean_amplitude = sum(channel.amplitude for channel in self.channels) / PAIRS
+            self.sigma = noise_sigma(mean_amplitude, snr_db)
+        else:
+            self.sigma = self.rng.uniform(*sigma_range)
         self.carriers = [Carriers(self.rng, channel, self.sigma) for channel in self.channels]
         self.sets = [channel.coefficients() for channel in self.channels]
         self.commit = None
         self.second_sets = None
         self.loads = []
         self.sweep = []
+        self.symbols = []
+        self.calibration = False
 
     def add(self, smp_vld=0, samples=None, rst_n=1, ring_rst_n=1):
         smp_i = 0
@@ -596,7 +633,16 @@ class TopRun:
 
     def traffic(self, count, **levels):
         for _ in range(count):
-            self.add(1, [carriers.next()[0] for carriers in self.carriers], **levels)
+            sent = [carriers.next() for carriers in self.carriers]
+            self.symbols.append((len(self.cycles), [labels for _, labels in sent]))
+            self.add(1, [sample for sample, _ in sent], **levels)
+
+    def symbol_words(self):
+        for cycle, labels in self.symbols:
+            word = cycle << 48
+            for pair, (wanted, interferer) in enumerate(labels):
+                word |= ((interferer << 2) | wanted) << (5 * pair)
+            yield word
 
     def idle(self, count, garbage=False, **levels):
         for _ in range(count):
@@ -683,8 +729,10 @@ def alternatives(run, depth):
 
 
 def top_workload(depth):
-    run = TopRun("workload", 2101)
+    # the peak workload, on the signal model of the LLR calibration
+    run = TopRun("workload", 2101, channel=calibration_channel, sigma_range=CALIBRATION_SIGMA)
     run.control = (llr_scale(run.sigma) << 8) | 1
+    run.calibration = True
     run.traffic(3000 - TAIL_CYCLES)
     run.idle(TAIL_CYCLES)
     return run
@@ -762,6 +810,16 @@ def top_core_reset(depth):
     run.idle(1, rst_n=0)
     top_after_reset(run)
     run.traffic(2500 - len(run.cycles) - TAIL_CYCLES)
+
+    # A long reset in mid-traffic, during which the bench reads STATUS of the
+    # tiles. A design that stops renewing STATUS during a core reset can still
+    # catch the cleared word when the reset arrives just before a renewal, so
+    # the start is placed well between two renewals of the present RTL.
+    run.traffic(LONG_RESET_START - len(run.cycles))
+    low, high = (ring * RING_PERIOD_PS // CORE_PERIOD_PS for ring in LONG_RESET_RING_CYCLES)
+    run.traffic(run.rng.randrange(low + 1, high + 1), rst_n=0)
+    top_after_reset(run)
+    run.traffic(400)
     run.idle(TAIL_CYCLES)
     return run
 
@@ -1027,6 +1085,8 @@ def write_top(folder, run, expected, streams, depth):
                   [model.pack_coefficients(coefficients) for coefficients in sets], 16)
         for offset, stream in enumerate(streams):
             write_hex(os.path.join(folder, f"alt_{offset:02d}.hex"), header, stream, 16)
+    if run.calibration:
+        write_hex(os.path.join(folder, "symbols.hex"), header, run.symbol_words(), 20)
     if run.sweep:
         write_hex(os.path.join(folder, "coef2.hex"), header,
                   [model.pack_coefficients(coefficients) for coefficients in run.second_sets], 16)
@@ -1040,6 +1100,14 @@ def write_top(folder, run, expected, streams, depth):
 def check_stream(name, cycles, expected_cycles):
     if expected_cycles and expected_cycles[-1] >= cycles:
         raise AssertionError(f"{name}: an LLR leaves after the last stimulus line")
+
+
+def check_symbols(name, symbols, expected_cycles):
+    # the testbench pairs the n-th LLR line with the n-th symbol line
+    delays = {cycle - sent for (sent, _), cycle in zip(symbols, expected_cycles)}
+    if len(symbols) != len(expected_cycles) or len(delays) != 1:
+        raise AssertionError(f"{name}: {len(symbols)} symbol lines for {len(expected_cycles)} LLR lines "
+                             f"at latencies {sorted(delays)}")
 
 
 def main():
@@ -1067,6 +1135,8 @@ def main():
         run = build(depth)
         expected, scaled_values = run_top(run, depth)
         check_stream(f"top {run.name}", len(run.cycles), [word >> 288 for word in expected])
+        if run.calibration:
+            check_symbols(f"top {run.name}", run.symbols, [word >> 288 for word in expected])
         ties = check_ties(f"top {run.name}", run.control, scaled_values)
         streams = []
         if run.commit is not None:

@@ -13,6 +13,23 @@ module mlse_top_tb;
   localparam int ADDRESS_STATUS = 29;
   localparam int COMMIT_LIMIT = 24;
   localparam int CLOCK_ALIGNMENT = 1250;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int STATUS_LIMIT = 16;
+  localparam logic [15:0] STATUS_DEFAULT = 16'h1002;
+  localparam int LONG_RESET_RING_CYCLES = 30;
+
+  // LLR calibration: bins of 4 in |LLR|, and the bits that a bin needs to be judged
+  localparam int BINS = 8;
+  localparam int BIN_MIN_BITS = 100;
+  localparam int WANTED_FIRST_BIN = 2;
+  // tighter than calibration needs, so that a competitor read one stage off fails
+  localparam real WANTED_WRONG_LIMIT = 0.01;
+
+  // Interferer bits and wrong signs per bin in the workload run as release 1.1
+  // forms them (WINDOW_DEPTH 12). A bin may be worse by two standard
+  // deviations of a binomial count at that rate over the bin's present size.
+  localparam int INTERFERER_BEFORE_BITS [BINS] = '{64364, 6151, 520, 5, 0, 0, 0, 0};
+  localparam int INTERFERER_BEFORE_WRONG [BINS] = '{16443, 46, 0, 0, 0, 0, 0, 0};
 
   // clocks start low in their declarations, so that a random start value
   // (+verilator+rand+reset) gives no falling edge at time 0 for clk_falls to count
@@ -56,6 +73,14 @@ module mlse_top_tb;
   int alt_lines [ALT_FILES];
   bit alt_used;
   int switch_offset;
+
+  // symbols sent, for the LLR calibration
+  logic [79:0] symbols [MAX_LINES];
+  int symbol_lines;
+  int next_symbol;
+  bit calibration;
+  int bin_bits [2][BINS];
+  int bin_wrong [2][BINS];
 
   // commits of the list with a core reset after them, for the acknowledge check
   int held_entry [$];
@@ -121,6 +146,25 @@ module mlse_top_tb;
       $readmemh({case_dir, "/coef2.hex"}, coef_new);
       if (coef_new[7][63:56] != 8'h00) begin
         fail($sformatf("%s/coef2.hex does not hold eight sets", case_dir));
+      end
+    end
+
+    // symbols sent in a calibration run, one line for every LLR line
+    symbol_lines = 0;
+    next_symbol = 0;
+    name = {case_dir, "/symbols.hex"};
+    calibration = file_exists(name);
+    if (calibration) begin
+      for (int i = 0; i < MAX_LINES; i++) begin
+        symbols[i] = '1;
+      end
+      $readmemh(name, symbols);
+      while (symbol_lines < MAX_LINES && symbols[symbol_lines] != '1) begin
+        symbol_lines = symbol_lines + 1;
+      end
+      if (symbol_lines != expected_lines) begin
+        fail($sformatf("%s/symbols.hex holds %0d lines for %0d expected lines", case_dir, symbol_lines,
+                       expected_lines));
       end
     end
 
@@ -208,6 +252,113 @@ module mlse_top_tb;
       end
     end
     count_output(k);
+    if (calibration) begin
+      count_bits(k);
+    end
+  endtask
+
+  // A bit is wrong when the sign of its LLR disagrees with the bit sent. An
+  // LLR of 0 counts as favouring the bit at 0.
+  task automatic count_bit(input int kind, input logic [5:0] llr, input bit sent);
+    int magnitude;
+    int bin;
+
+    magnitude = llr[5] ? -int'($signed(llr)) : int'(llr);
+    bin = (magnitude / 4 < BINS) ? magnitude / 4 : BINS - 1;
+    bin_bits[kind][bin] = bin_bits[kind][bin] + 1;
+    if (llr[5] != sent) begin
+      bin_wrong[kind][bin] = bin_wrong[kind][bin] + 1;
+    end
+  endtask
+
+  task automatic count_bits(input int k);
+    logic [79:0] sent;
+    logic [4:0] labels;
+
+    if (next_symbol >= symbol_lines) begin
+      fail($sformatf("cycle %0d: LLRs beyond the %0d lines of symbols.hex", k, symbol_lines));
+      return;
+    end
+    sent = symbols[next_symbol];
+    if (int'(sent[79:48]) + LATENCY != k) begin
+      fail($sformatf("symbols.hex line %0d: sample of cycle %0d, LLRs in cycle %0d", next_symbol, sent[79:48], k));
+    end
+    next_symbol = next_symbol + 1;
+
+    for (int p = 0; p < 8; p++) begin
+      if (enable_mask[p] && control_value[0]) begin
+        labels = sent[5 * p +: 5];
+        for (int j = 0; j < 2; j++) begin
+          count_bit(0, llrw[12 * p + 6 * j +: 6], labels[j]);
+        end
+        for (int j = 0; j < 3; j++) begin
+          count_bit(1, llri[18 * p + 6 * j +: 6], labels[2 + j]);
+        end
+      end
+    end
+  endtask
+
+  // wrong-sign rate that an interferer bin may reach
+  function automatic real interferer_limit(input int bin);
+    int reference;
+    real rate;
+
+    // a bin that held too few bits takes the rate of the last that held enough
+    reference = bin;
+    while (reference > 0 && INTERFERER_BEFORE_BITS[reference] < BIN_MIN_BITS) begin
+      reference = reference - 1;
+    end
+    rate = real'((INTERFERER_BEFORE_WRONG[reference] > 0) ? INTERFERER_BEFORE_WRONG[reference] : 1)
+           / real'(INTERFERER_BEFORE_BITS[reference]);
+    return rate + 2.0 * $sqrt(rate * (1.0 - rate) / real'(bin_bits[1][bin]));
+  endfunction
+
+  task automatic check_calibration();
+    real rate [2][BINS];
+    real limit [BINS];
+    string verdict [2][BINS];
+
+    if (!calibration) begin
+      return;
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        rate[kind][bin] = (bin_bits[kind][bin] > 0) ? real'(bin_wrong[kind][bin]) / real'(bin_bits[kind][bin]) : 0.0;
+      end
+      limit[bin] = (bin_bits[1][bin] >= BIN_MIN_BITS) ? interferer_limit(bin) : 0.0;
+
+      verdict[0][bin] = "-";
+      if (bin >= WANTED_FIRST_BIN && bin_bits[0][bin] >= BIN_MIN_BITS) begin
+        verdict[0][bin] = (rate[0][bin] < WANTED_WRONG_LIMIT) ? "pass" : "FAIL";
+      end
+      verdict[1][bin] = "-";
+      if (bin_bits[1][bin] >= BIN_MIN_BITS) begin
+        verdict[1][bin] = (rate[1][bin] <= limit[bin]) ? "pass" : "FAIL";
+      end
+    end
+
+    // the table goes out whole, whatever the number of errors before it
+    $display("LLR calibration over %0d symbols, bits and wrong signs by |LLR|:", next_symbol);
+    $display("  |LLR|     wanted bits  wrong   rate  limit        interferer bits  wrong   rate   limit");
+    for (int bin = 0; bin < BINS; bin++) begin
+      $display("  %2d to %2d  %11d  %5d  %5.2f%%  %5s  %4s  %15d  %5d  %5.2f%%  %6s  %4s", 4 * bin, 4 * bin + 3,
+               bin_bits[0][bin], bin_wrong[0][bin], 100.0 * rate[0][bin],
+               (verdict[0][bin] == "-") ? "-" : $sformatf("%0.0f%%", 100.0 * WANTED_WRONG_LIMIT), verdict[0][bin],
+               bin_bits[1][bin], bin_wrong[1][bin], 100.0 * rate[1][bin],
+               (verdict[1][bin] == "-") ? "-" : $sformatf("%0.2f%%", 100.0 * limit[bin]), verdict[1][bin]);
+    end
+
+    for (int bin = 0; bin < BINS; bin++) begin
+      if (verdict[0][bin] == "FAIL") begin
+        fail($sformatf("wanted bits at |LLR| %0d to %0d: %0d of %0d wrong (%0.2f%%), limit %0.0f%%", 4 * bin,
+                       4 * bin + 3, bin_wrong[0][bin], bin_bits[0][bin], 100.0 * rate[0][bin],
+                       100.0 * WANTED_WRONG_LIMIT));
+      end
+      if (verdict[1][bin] == "FAIL") begin
+        fail($sformatf("interferer bits at |LLR| %0d to %0d: %0d of %0d wrong (%0.2f%%), limit %0.2f%%", 4 * bin,
+                       4 * bin + 3, bin_wrong[1][bin], bin_bits[1][bin], 100.0 * rate[1][bin], 100.0 * limit[bin]));
+      end
+    end
   endtask
 
   // register values of a bank that holds the given eight sets
@@ -539,6 +690,7 @@ module mlse_top_tb;
     int taken;
     int falls [$];
     int rises [$];
+    int reset_start;
     int reset_end;
 
     if (commit_pair < 0) begin
@@ -559,9 +711,11 @@ module mlse_top_tb;
       batch_run();
 
       find_episodes(CORE_RESET_BIT, falls, rises);
+      reset_start = 0;
       reset_end = stim_lines;
       foreach (falls[i]) begin
         if (falls[i] <= commit_cycle && commit_cycle < rises[i]) begin
+          reset_start = falls[i];
           reset_end = rises[i];
         end
       end
@@ -570,11 +724,12 @@ module mlse_top_tb;
         batch_run();
       end
 
-      // a tile's STATUS is a ring register, which a core reset keeps; the
-      // core side renews it only once the reset has ended
+      // the tiles' STATUS shows the cleared core side 16 ring cycles after
+      // the reset has cleared it, which is in cycle reset_start + 4
+      wait (cycle >= reset_start + 5 + int'($ceil(STATUS_LIMIT * RING_PERIOD_NS / period_ns)));
       if (ring_cycles_before(reset_end) > 2 * RING_STOPS + 8) begin
         for (int p = 0; p < 8; p++) begin
-          batch_read($sformatf("STATUS of tile %0d during a core reset", p), p + 1, 1, status_for(p));
+          batch_read($sformatf("STATUS of tile %0d during a core reset", p), p + 1, 1, STATUS_DEFAULT);
         end
         batch_run();
       end else begin
@@ -595,20 +750,119 @@ module mlse_top_tb;
     end
   endtask
 
+  // time of the clk edge that ends stimulus cycle k
+  function automatic realtime cycle_end(input int k);
+    return stream_start + (k + 0.5) * period_ns;
+  endfunction
+
+  // STATUS of the tiles in turn, one read in every ring cycle, from before a
+  // long core reset until 40 ring cycles after it. The reset of line fall is
+  // on the tile pins in cycle fall + 3 and clears the core side at the end of
+  // cycle fall + 4, once the tile's own reset register has taken it. A read
+  // is timed by the start of the ring cycle in which its stop serves it.
+  task automatic status_during_reset(input int fall, input int rise);
+    logic [27:0] words [$];
+    logic [27:0] results [$];
+    logic [27:0] header;
+    int unsigned first_cycle;
+    realtime first_start;
+    realtime served;
+    realtime renewed;
+    realtime released;
+    realtime configured;
+    int pair;
+    int count;
+    int checked;
+    int wrong;
+    bit reported [8];
+
+    if (control_value[15:8] == CONTROL_DEFAULT[15:8] || !control_value[0]) begin
+      fail("bench: core_reset needs an enabled CONTROL with a scale other than the default");
+    end
+    wait (cycle >= fall - 100);
+    if (ring_cycles_before(fall) < 4) begin
+      fail($sformatf("bench: the ring is busy until the core reset of cycle %0d", fall));
+    end
+
+    count = ring_cycles_before(rise) + 41;
+    for (int i = 0; i < count; i++) begin
+      words.push_back(ring_word(1'b0, i % 8 + 1, 1, 16'h0));
+    end
+    @(negedge ring_clk);
+    first_start = $realtime - RING_PERIOD_NS / 2.0;
+    ring_burst(words, results, first_cycle, 1'b1);
+
+    renewed = cycle_end(fall + 4) + STATUS_LIMIT * RING_PERIOD_NS;
+    released = cycle_end(rise + 3);
+    configured = cycle_end(rise + 4) + 2 * STATUS_LIMIT * RING_PERIOD_NS;
+    checked = 0;
+    wrong = 0;
+    foreach (results[i]) begin
+      pair = i % 8;
+      served = first_start + (i + pair + 1) * RING_PERIOD_NS;
+      header = ring_after(words[i], 1'b1, 16'h0);
+      if (results[i][27:16] != header[27:16]) begin
+        fail($sformatf("STATUS of tile %0d sent in ring cycle %0d came back as %h", pair, first_cycle + i,
+                       results[i]));
+      end else if (served >= renewed && served <= released) begin
+        checked = checked + 1;
+        if (results[i][15:0] != STATUS_DEFAULT) begin
+          wrong = wrong + 1;
+          if (!reported[pair]) begin
+            reported[pair] = 1'b1;
+            fail($sformatf("STATUS of tile %0d read %0.1f ring cycles after the core reset cleared its core side: %h, expected %h",
+                           pair, (served - cycle_end(fall + 4)) / RING_PERIOD_NS, results[i][15:0], STATUS_DEFAULT));
+          end
+        end
+      end else if (served >= configured && results[i][15:0] != status_for(pair)) begin
+        fail($sformatf("STATUS of tile %0d read %0.1f ring cycles after the core reset ended: %h, expected %h", pair,
+                       (served - cycle_end(rise + 4)) / RING_PERIOD_NS, results[i][15:0], status_for(pair)));
+      end else if (results[i][15:0] != STATUS_DEFAULT && results[i][15:0] != status_for(pair)) begin
+        fail($sformatf("STATUS of tile %0d read %h around the core reset, a word that its core side never held", pair,
+                       results[i][15:0]));
+      end
+    end
+
+    if (checked < 8) begin
+      fail($sformatf("bench: only %0d STATUS reads fall inside the core reset of cycles %0d to %0d", checked, fall,
+                     rise - 1));
+    end else if (wrong > 0) begin
+      fail($sformatf("%0d of %0d STATUS reads inside the core reset of cycles %0d to %0d were not %h", wrong, checked,
+                     fall, rise - 1, STATUS_DEFAULT));
+    end
+    $display("core reset of cycles %0d to %0d (%0.1f ring cycles): %0d STATUS reads, %0d inside the reset, %0d wrong",
+             fall, rise - 1, (rise - fall) * period_ns / RING_PERIOD_NS, results.size(), checked, wrong);
+
+    for (int p = 0; p < 8; p++) begin
+      batch_read($sformatf("STATUS of tile %0d after the long core reset", p), p + 1, 1, status_for(p));
+    end
+    batch_run();
+  endtask
+
   task automatic script_core_reset();
     int falls [$];
     int rises [$];
     int taken;
     int pair;
+    bit long_reset;
 
     find_core_resets(falls, rises);
     pair = (commit_pair < 0) ? 0 : (commit_pair + 1) % 8;
 
+    long_reset = 1'b0;
     foreach (falls[i]) begin
+      if ((rises[i] - falls[i]) * period_ns >= LONG_RESET_RING_CYCLES * RING_PERIOD_NS) begin
+        long_reset = 1'b1;
+        status_during_reset(falls[i], rises[i]);
+        continue;
+      end
       wait (cycle >= rises[i]);
       commit(pair, COMMIT_LIMIT, 1'b0, taken);
       $display("commit in the first ring cycle after the core reset ending in cycle %0d: pending cleared after %0d ring cycles",
                rises[i], taken);
+    end
+    if (!long_reset) begin
+      fail($sformatf("core_reset holds no core reset of %0d ring cycles or more", LONG_RESET_RING_CYCLES));
     end
   endtask
 
@@ -875,6 +1129,7 @@ module mlse_top_tb;
     wait (cycle >= end_cycle && script_done);
     check_alternatives();
     check_acknowledge_resets();
+    check_calibration();
 
     pairs = $countones(enable_mask & {8{control_value[0]}});
     $display("run %s: %0d cycles, %0d valid lines checked, %0d pairs enabled, latency %0d cycles", test_name,

@@ -180,7 +180,8 @@ signoff:
 include flow/mlse_top/top.mk
 include flow/lib/eco.mk
 include flow/lib/handoff.mk
-include eco/llr_rounding/source.mk
-include eco/llr_rounding/function.mk
-include eco/llr_rounding/tile.mk
-include eco/llr_rounding/top.mk
+
+# llr_former alone over every scale and value
+.PHONY: llr-symmetry
+llr-symmetry:
+	$(MAKE) --no-print-directory -f tests/sim/Makefile llr-symmetry

@@ -166,12 +166,18 @@ runs are named as ``+test=NAME`` at the tile (T) or the top (P).
        where the pad contacts it.
      - sign-off ir of the top, ``tests/targets`` ir, ``make top-grid-drop``
 
-Release 1.1
-===========
+LLR rounding and wanted competitors
+==================================
 
-The rounding change of release 1.1 was reviewed in the same way, from the
-requirements and the plan's release 1.1 section. The rounding arithmetic was
-worked at every scale and at v = -64 and 63, saturated and not, and held.
+Two later changes of the LLR formation were reviewed in the same way: the
+rounding half away from zero, and the wanted competitors, which limit each
+wanted soft value by the best path with the other wanted bit through another
+interferer label. The rounding arithmetic was worked at every scale and at v
+= -64 and 63, saturated and not, and held. For the competitors, the reviewers
+worked the modulo wrap and the clamps, ties, identity stages at a burst start
+and end, a core reset, the window alignment, the latency, the recursion and
+the interferer reliabilities, and checked over every soft value, competitor
+and scale that the limit never raises a wanted LLR or changes its sign.
 
 .. list-table::
    :header-rows: 1
@@ -183,33 +189,59 @@ worked at every scale and at v = -64 and 63, saturated and not, and held.
      - Fix
      - Covered by
    * - E1
-     - Release 1.0 has no spare cells, so the rounding adds standard cells
-       inside each of the eight tile placements. A top [frozen] table that
-       claimed the base layers unchanged would fail on the merged GDS or
-       prove nothing about mask reuse.
+     - The competitors add about 2,100 flops (previous metrics, delayed
+       branch metrics, candidate differences and ten window stages of
+       competitors) and the logic of 64 candidate differences and 16
+       minimum trees, so neither an ECO on the earlier tile without spare
+       cells nor the earlier outline, sizes and power figures can hold.
      - serious
-     - Release 1.1 is a change of every layer inside the tile outlines. The
-       top's [frozen] table covers the top's own cells and wires, and the
-       integration notes say which layers change where.
-     - sign-off of ``mlse_top_llr_rounding`` (frozen), integration notes
+     - Both levels are built again from RTL, with the outline derived from
+       the new synthesis, and the sizes, power and drop figures are those
+       of the new runs.
+     - sign-off of both levels, run record *Wanted competitors*
    * - E2
-     - Had the product been registered ahead of the shift, p = 16 (g = 1,
-       v = 16) and p = 24 (g = 3, v = 8) would store the same bits 15 to 4
-       while release 1.1 must give 1 and 2, so the LLRs would need new flops,
-       clock sinks and scan cells.
-     - serious
-     - The product, the bias and the clamp lie between the selected-value
-       registers and the 30 LLR output registers, so no register is added.
-     - sign-off of ``mlse_tile_llr_rounding`` (frozen clock tree, equiv
-       against the patched RTL), scan shift simulation on the ECO netlists
-   * - E3
      - A bias taken from [p >= 0] differs from one taken from [p > 0] only
        at p = 0, where both give 0, so a mutant of that compare survives
-       every test. At g = 16 any bias from 0 to 15 gives the release 1.0
-       result.
+       every test. At g = 16 any bias from 0 to 15 gives the result of a
+       floor shift.
      - minor
      - The bias is 8 less the sign bit of v, with no compare. Tests run
        scales that are not multiples of 16 with p = 8 mod 16 in both signs.
      - T ``rounding`` (g = 24, odd v), T ``workload`` (g = 10), P
        ``registers`` (g = 40), ``make llr-symmetry`` (every scale and value);
-       each fails on the release 1.0 RTL
+       each fails with a floor shift
+   * - E3
+     - A calibration limit of 5% alone passes a window that reads the
+       competitor one stage early or late: a model of the plan gave 3.9% and
+       3.8% wrong at wanted magnitudes 8 to 11 with such a misalignment,
+       against 0.02% when aligned and 15.7% without competitors.
+     - serious
+     - The workload run also holds the wanted bits at magnitudes of 8 and
+       more under 1% wrong, which a misaligned window breaks.
+     - P ``workload``
+   * - E4
+     - An identity stage inside a burst compares every state with
+       :math:`b_k`, which need not be the best state of the held metrics, so
+       a state with a smaller metric gives a difference of 0 and the LLR of
+       the symbol before the gap falls, down to 0. The interferer
+       reliabilities did the same before the change.
+     - minor
+     - Stated in the specification (symbol decision and LLRs); the LLRs are
+       calibrated at full rate.
+     - specification
+   * - E5
+     - A path through another previous interferer label is not compared, so
+       with :math:`|h_1|` of 20 to 40 LSB a model of the plan gave 2% wrong at
+       wanted magnitudes 8 to 11.
+     - minor
+     - The range of :math:`|h_1|` over which the LLRs are in natural units
+       is stated in the specification (calibration) and the integration
+       notes.
+     - specification, integration notes
+   * - E6
+     - The sentence on identity stages gave the reliability rule for the
+       competitors too, and the pipeline table did not place the selected
+       competitors or the limit.
+     - minor
+     - Reworded, and both placed in the table (c + D + 7 and c + D + 8).
+     - specification

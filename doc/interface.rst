@@ -200,9 +200,7 @@ Tile ports
 Every LLR is a signed 6-bit value in [-31, 31], positive for a bit at 0.
 It is the soft value v scaled by ``scale`` g, rounded half away from zero and
 saturated, as the specification's section on symbol decision and LLRs gives
-it, so a value and its negation give opposite LLRs. Release 1.0 rounded
-toward minus infinity. The two releases agree at every ``scale`` that is a
-multiple of 16, the reset value 16 among them.
+it, so a value and its negation give opposite LLRs.
 ``llrw`` and ``llri`` hold their last value while ``llr_vld`` is 0. Before
 the first LLR after power-up they are undefined. The tile's latency is
 ``WINDOW_DEPTH`` + 9 cycles from the sample pins to the LLR pins.

@@ -435,7 +435,31 @@ the best competitor alone, lets the three interferer bits carry separate
 reliabilities.
 
 The winning transition's wanted soft values are recorded as well:
-:math:`WS(t) = (W_1(w, t), W_0(w, t))`.
+:math:`WS(t) = (W_1(w, t), W_0(w, t))`. A wanted soft value compares the
+winner only with the other wanted bit under the same two interferer labels.
+With a strong interferer the nearest path with the other wanted bit usually
+has another current interferer label as well, because a wanted sign moves the
+joint point by 2A and an interferer label by at most :math:`2|h_0|`. Such a
+path passes through another state at this stage, so it is measured one stage
+later, as a competitor of the state that the two paths both reach.
+
+For each wanted bit j, let :math:`x_j(s)` be 1 when :math:`WS_j(s)` of the
+previous stage is negative, the bit that the survivor of state s decided
+there. The wanted competitor of state t is the best candidate through another
+predecessor with the other value of that bit, less the winner's candidate:
+
+.. math::
+
+   V_j(t) = \min\big(63,\; \min_{s \ne w} \big(\mathrm{clamp}(\mathrm{s9}(c(s, t) - c(w, t)),\; 0,\; 63) + P_j(s)\big)\big)
+
+where :math:`P_j(s) = |WS_j(s)|` of the previous stage when
+:math:`x_j(s) = x_j(w)`, and 0 otherwise. A predecessor whose survivor already
+has the other bit costs its candidate difference alone, and one whose survivor
+has the winner's bit pays its own soft value to change it. The competitors are
+formed away from the recursion: the previous metrics and the branch metrics
+are registered, every candidate is formed again in the next cycle and stored
+as its clamped difference to the winner, and the competitors are formed from
+those differences in the cycle after.
 
 Identity stage
 --------------
@@ -443,24 +467,25 @@ Identity stage
 The pipeline advances in every cycle. A cycle without an accepted sample enters
 the add-compare-select array as an identity stage: every path metric holds,
 every state's decision points to itself, the wanted soft values are zero, and
-the reliabilities are computed from the held metrics as if every branch metric
-were zero,
+the reliabilities and wanted competitors are computed from the held metrics
+as if every branch metric were zero, with the state itself as the winner,
 
 .. math::
 
    R_i(t) = \mathrm{clamp}\big(\mathrm{s9}(\min_{s:\,s_i \ne t_i} PM(s) - PM(t)),\; 0,\; 63\big)
 
 so the last symbol of a burst, or a symbol followed by a long gap, leaves with
-the reliability that the final path metrics give it: for the best state, the
-best state with the opposite bit less the best state. No LLR leaves for an
+the reliabilities and wanted competitors that the final path metrics give it.
+For the best state, a reliability is the best state with the opposite bit
+less the best state. No LLR leaves for an
 identity stage.
 
 Survivor window
 ---------------
 
 The window holds, for each state and each of the last ``WINDOW_DEPTH`` (D)
-stages, the survivor's interferer label, the three reliabilities and the two
-wanted soft values, all in flops. The survivor labels are kept by register
+stages, the survivor's interferer label, the three reliabilities, the two
+wanted soft values and the two wanted competitors, all in flops. The survivor labels are kept by register
 exchange: at every stage (valid or identity) the survivor of state t becomes
 t followed by the first D - 1 labels of the survivor of its decision.
 
@@ -483,7 +508,28 @@ k = n - D + 1 and k + 1, and when stage k was a valid stage its LLRs leave:
 
 - interferer bit i: :math:`v = R_i(b_{k+1})` of stage k + 1, negated when bit
   i of :math:`b_k` is 1;
-- wanted bit j: :math:`v = WS_j(b_k)` of stage k.
+- wanted bit j: :math:`v = WS_j(b_k)` of stage k, with its magnitude
+  limited to :math:`V_j(b_{k+1})` of stage k + 1, so
+  :math:`|v| = \min(|WS_j(b_k)|, V_j(b_{k+1}))` with the sign of
+  :math:`WS_j(b_k)`.
+
+The wanted competitor of :math:`b_{k+1}` compares the winner, which passes
+through :math:`b_k`, with the best path that passes through another interferer
+label at stage k and has the other wanted bit there. The limit can only lower
+the magnitude, never change the sign. As for the interferer bits, a
+competitor that diverges before stage k and merges after stage k + 1 is not
+taken into account. A path through another previous label with the same
+current label is not compared either. It differs from the winner only through
+:math:`h_1`, and comparing it would need the branch soft values of all 64
+transitions one cycle longer (896 flops). The wanted LLRs are therefore in
+natural units while :math:`|h_1|` is small (Calibration_). With a large
+:math:`|h_1|`, as at a timing offset near half a symbol, they are again
+overconfident, though far less than without the competitors.
+
+When stage k + 1 is an identity stage inside a burst, :math:`b_{k+1} = b_k`
+need not be the best state of the held metrics. A state with a smaller metric
+then gives a difference of 0, so a gap shorter than the window can lower the
+interferer and wanted LLRs of the symbol before it, down to 0.
 
 Each value is scaled by the tile's 8-bit LLR scale g, rounded half away from
 zero and saturated to 6 bits. With :math:`p = v \cdot g` and s the sign bit
@@ -499,15 +545,24 @@ at p = 0 both biases give 0. The rounding is odd-symmetric: LLR(-v) =
 -LLR(v) for every v and g. A positive LLR favours the bit at 0. A scale of 16
 passes the metric difference through unchanged.
 
-Release 1.0 scaled with a floor shift, :math:`\mathrm{clamp}((v \cdot g)
-\gg 4, -31, 31)`, which favours a 1 by up to one LSB (g = 24 and v = 1 gave
-+1, v = -1 gave -2). Release 1.1 gives 2 and -2 there. Every scale that is a
-multiple of 16, the reset value among them, gives the same LLRs in both
-releases. The sum p + 8 - s lies between -16,313 and 16,073, inside the
-16-bit signed product, and lies between the selected-value registers and the
-LLR output registers, so release 1.1 adds no register. One metric unit is 256 squared sample LSBs, so
+The sum p + 8 - s lies between -16,313 and 16,073, inside the 16-bit signed
+product. One metric unit is 256 squared sample LSBs, so
 for a noise variance of :math:`\sigma^2` squared LSBs per axis the scale is
 :math:`g = 2048/\sigma^2`, set per pair by software.
+
+Calibration
+-----------
+
+With the scale g of the integration notes, the LLRs are in natural units, so
+a bit whose LLR has magnitude L must be wrong about :math:`1/(1 + e^L)` of the
+time. The top's ``workload`` run checks this on a signal model of strong
+interference: a wanted amplitude A of 52 to 64 LSB, :math:`|h_0|` of 28 to 44
+LSB at any angle, :math:`|h_1|` below 7 LSB, any phase, the 32 joint points
+:math:`A a + h_0 b` at least 28 LSB apart, and noise of 14 to 21 LSB per axis
+with :math:`g = \mathrm{round}(2048/\sigma^2)`, at full rate on every pair.
+The bits are sorted into bins of four LLR magnitudes. In every bin from 8 up
+that holds at least 100 bits, the wanted bits must be wrong less than 5% of
+the time.
 
 Tile pipeline
 =============
@@ -543,6 +598,12 @@ count from the cycle c in which the sample is on the tile's input pins.
    * - c + 6
      - ``acs_array``
      - path metrics, and stage n = k of the window
+   * - c + 7
+     - ``acs_array``
+     - reliabilities and candidate differences of stage k
+   * - c + 8
+     - ``sova_window``
+     - wanted competitors of stage k
    * - c + D + 5
      - ``sova_window``
      - stage n = k + D - 1 completes
@@ -551,10 +612,11 @@ count from the cycle c in which the sample is on the tile's input pins.
      - best state of stage n, and the two oldest labels of each survivor
    * - c + D + 7
      - ``llr_former``
-     - decided labels, selected reliabilities and soft values
+     - decided labels, selected reliabilities, soft values and wanted
+       competitors
    * - c + D + 8
      - ``llr_former``
-     - scaled and saturated LLRs, at the east pins
+     - limited, scaled and saturated LLRs, at the east pins
 
 A sample on the input pins in cycle c gives its LLRs on the output pins in
 cycle c + D + 9, so the tile's latency is D + 9 cycles, within the D + 12 of its

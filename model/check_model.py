@@ -78,7 +78,7 @@ def rounded_llr(value, scale):
 def traceback_decoder(stimulus, depth, scale):
     """Second decoder: unbounded metrics and traceback, no pipeline, no register exchange."""
     metrics = [0] * 8
-    stages = [(list(range(8)), [[0, 0, 0]] * 8, [(0, 0)] * 8, False)] * depth
+    stages = [(list(range(8)), [[0, 0, 0]] * 8, [(0, 0)] * 8, False, [(0, 0)] * 8)] * depth
     coefficients = None
     outputs = []
     largest = 0
@@ -109,9 +109,20 @@ def traceback_decoder(stimulus, depth, scale):
                           if (s >> bit) & 1 != (decisions[t] >> bit) & 1]
                 row.append(min(max(min(others) - reference[t], 0), 63))
             reliabilities.append(row)
+        previous_soft = stages[-1][2]
+        competing = []
+        for t in range(8):
+            row = []
+            for j in range(2):
+                winner_bit = previous_soft[decisions[t]][j] < 0
+                costs = [min(max(candidates[t][s] - reference[t], 0), 63)
+                         + (abs(previous_soft[s][j]) if (previous_soft[s][j] < 0) == winner_bit else 0)
+                         for s in range(8) if s != decisions[t]]
+                row.append(min(min(costs), 63))
+            competing.append(tuple(row))
         metrics = [candidates[t][decisions[t]] for t in range(8)]
         largest = max(largest, max(metrics))
-        stages.append((decisions, reliabilities, soft, valid))
+        stages.append((decisions, reliabilities, soft, valid, competing))
 
         # trace back from the best state to the oldest two stages of the window
         state = metrics.index(min(metrics))
@@ -124,7 +135,11 @@ def traceback_decoder(stimulus, depth, scale):
             label, next_label = path[-1], path[-2]
             values = [stages[-depth + 1][1][next_label][bit] * (-1 if (label >> bit) & 1 else 1)
                       for bit in range(3)]
-            wanted = [oldest[2][label][1], oldest[2][label][0]]
+            wanted = []
+            for j in (1, 0):
+                value = oldest[2][label][j]
+                magnitude = min(abs(value), stages[-depth + 1][4][next_label][j])
+                wanted.append(-magnitude if value < 0 else magnitude)
             scaled = [rounded_llr(value, scale) for value in wanted + values]
             outputs.append((cycle + 10, scaled[:2], scaled[2:]))
     return outputs, largest
@@ -177,20 +192,27 @@ def main():
     path_metrics = [candidate - 30 for candidate in candidates]
     branch = [[30] * 8 for _ in range(8)]
     zero = [[0] * 8 for _ in range(8)]
-    _, decisions, reliabilities, _ = model.acs(path_metrics, branch, zero, zero)
+    plain_soft = [(0, 0)] * 8
+    _, decisions, reliabilities, _, _ = model.acs(path_metrics, branch, zero, zero, plain_soft)
     check("reliabilities 20/22/60/70", decisions[0] == 0 and reliabilities[0] == [2, 40, 50],
           f"decision {decisions[0]}, reliabilities {reliabilities[0]}")
     wrapped = [(metric + 495) % 512 for metric in path_metrics]
-    _, decisions, reliabilities, _ = model.acs(wrapped, branch, zero, zero)
+    _, decisions, reliabilities, _, _ = model.acs(wrapped, branch, zero, zero, plain_soft)
     check("reliabilities across the metric wrap", reliabilities[0] == [2, 40, 50],
           str(reliabilities[0]))
 
     # burst end: the identity stage gives the best state against the best of the other bit value
     held = [5, 9, 30, 12, 40, 41, 42, 43]
-    _, decisions, reliabilities, soft = model.identity_stage(held)
+    _, decisions, reliabilities, soft, _ = model.identity_stage(held, plain_soft)
     check("identity stage at a burst end",
           decisions == list(range(8)) and reliabilities[0] == [4, 7, 35] and soft[0] == (0, 0),
           f"best-state reliabilities {reliabilities[0]}")
+
+    # wanted competitors: the other bit through another predecessor, paying
+    # that predecessor's own soft value where its path has the winner's bit
+    previous_soft = [(20, -30), (25, 12), (-8, -5), (-50, 60)] + [(0, 0)] * 4
+    competing = model.competitors([0, 3, 10, 40, 63, 63, 63, 63], 0, previous_soft)
+    check("wanted competitors of one state", competing == (10, 3), str(competing))
 
     # burst end on the pins: one sample after reset, then idle cycles
     stimulus, _, _ = channel_stream(11, 26.0, 1)
@@ -207,7 +229,15 @@ def main():
         value = min(min(final[s] for s in range(8) if (s >> bit) & 1 != (best >> bit) & 1)
                     - final[best], 63)
         expected_interferer.append(max(-31, min(31, -value if (best >> bit) & 1 else value)))
-    expected_wanted = [max(-31, min(31, w0[winner][best])), max(-31, min(31, w1[winner][best]))]
+    soft = [(w1[[bm[s][t] for s in range(8)].index(final[t])][t],
+             w0[[bm[s][t] for s in range(8)].index(final[t])][t]) for t in range(8)]
+    expected_wanted = []
+    for j in (1, 0):
+        costs = [min(max(final[s] - final[best], 0), 63)
+                 + (abs(soft[s][j]) if (soft[s][j] < 0) == (soft[best][j] < 0) else 0)
+                 for s in range(8) if s != best]
+        magnitude = min(abs(soft[best][j]), min(costs), 63)
+        expected_wanted.append(max(-31, min(31, -magnitude if soft[best][j] < 0 else magnitude)))
     check("burst end leaves at D + 9 with the final metrics",
           outputs == [(1 + DEPTH + 9, expected_wanted, expected_interferer)], str(outputs))
 

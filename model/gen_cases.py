@@ -278,7 +278,7 @@ def ranking_sample(rng, metrics, coefficients, wanted):
         sample = (rng.randrange(-128, 128), rng.randrange(-128, 128))
         y = model.rotate(*sample, coefficients.pc, coefficients.ps)
         bm, w1, w0 = model.branch_metrics(y, coefficients, point_sets)
-        ranking = leading_states(model.acs(metrics, bm, w1, w0)[0])
+        ranking = leading_states(model.acs(metrics, bm, w1, w0, [(0, 0)] * model.STATES)[0])
         if ranking in wanted:
             return sample, ranking
     return None, None

@@ -172,12 +172,36 @@ def bit_reliabilities(values, reference_label, reference_value):
     return reliabilities
 
 
-def acs(path_metrics, bm, w1, w0):
-    """Valid stage: new path metrics, decisions, reliabilities and wanted soft values."""
+def clamped_difference(value, reference):
+    return min(max(signed(value - reference, 9), 0), RELIABILITY_MAX)
+
+
+def competitors(differences, winner, previous_soft):
+    """Best path into the state through another predecessor with the other wanted bit."""
+    # The other wanted bit costs the predecessor's own soft value where its
+    # best path has the winner's bit.
+    values = []
+    for j in range(2):
+        winner_bit = previous_soft[winner][j] < 0
+        best = RELIABILITY_MAX
+        for s in range(STATES):
+            if s == winner:
+                continue
+            cost = differences[s]
+            if (previous_soft[s][j] < 0) == winner_bit:
+                cost += abs(previous_soft[s][j])
+            best = min(best, cost)
+        values.append(min(best, RELIABILITY_MAX))
+    return tuple(values)
+
+
+def acs(path_metrics, bm, w1, w0, previous_soft):
+    """Valid stage: new path metrics, decisions, reliabilities, wanted soft values and competitors."""
     metrics = []
     decisions = []
     reliabilities = []
     soft = []
+    competing = []
     for t in range(STATES):
         candidates = [(path_metrics[s] + bm[s][t]) % METRIC_MODULUS for s in range(STATES)]
         winner = first_minimum(candidates)
@@ -186,7 +210,9 @@ def acs(path_metrics, bm, w1, w0):
         decisions.append(winner)
         reliabilities.append(bit_reliabilities(candidates, winner, candidates[winner]))
         soft.append((w1[winner][t], w0[winner][t]))
-    return metrics, decisions, reliabilities, soft
+        differences = [clamped_difference(candidates[s], candidates[winner]) for s in range(STATES)]
+        competing.append(competitors(differences, winner, previous_soft))
+    return metrics, decisions, reliabilities, soft, competing
 
 
 # idle stretches repeat the same held metrics
@@ -195,10 +221,14 @@ def held_reliabilities(path_metrics):
     return tuple(tuple(bit_reliabilities(path_metrics, t, path_metrics[t])) for t in range(STATES))
 
 
-def identity_stage(path_metrics):
+def identity_stage(path_metrics, previous_soft):
     """Stage without a sample: metrics hold and every state points to itself."""
     reliabilities = [list(values) for values in held_reliabilities(tuple(path_metrics))]
-    return list(path_metrics), list(range(STATES)), reliabilities, [(0, 0)] * STATES
+    competing = []
+    for t in range(STATES):
+        differences = [clamped_difference(path_metrics[s], path_metrics[t]) for s in range(STATES)]
+        competing.append(competitors(differences, t, previous_soft))
+    return list(path_metrics), list(range(STATES)), reliabilities, [(0, 0)] * STATES, competing
 
 
 def best_state(path_metrics):
@@ -227,7 +257,7 @@ def unpack_llrs(word, count):
     return [signed(word >> (6 * index), 6) for index in range(count)]
 
 
-Stage = namedtuple("Stage", "valid reliabilities soft")
+Stage = namedtuple("Stage", "valid reliabilities soft competitors")
 Token = namedtuple("Token", "cycle ri rq coefficients points")
 Output = namedtuple("Output", "valid llrw llri")
 IDLE = Output(False, 0, 0)
@@ -255,7 +285,7 @@ class Tile:
         self.front = [None] * FRONT_STAGES
         self.path_metrics = [0] * STATES
         self.survivors = [[t] * depth for t in range(STATES)]
-        self.window = [Stage(False, [[0, 0, 0]] * STATES, [(0, 0)] * STATES)] * depth
+        self.window = [Stage(False, [[0, 0, 0]] * STATES, [(0, 0)] * STATES, [(0, 0)] * STATES)] * depth
         self.former = [IDLE] * FORMER_STAGES
         self.scaled_values = collections.Counter()
 
@@ -310,20 +340,22 @@ class Tile:
         if not self.reset_registered:
             stage_token = None
         if stage_token is None:
-            metrics, decisions, reliabilities, soft = identity_stage(self.path_metrics)
+            metrics, decisions, reliabilities, soft, competing = identity_stage(
+                self.path_metrics, self.window[0].soft)
         else:
             y = rotate(stage_token.ri, stage_token.rq,
                        stage_token.coefficients.pc, stage_token.coefficients.ps)
             bm, w1, w0 = branch_metrics(y, stage_token.coefficients, stage_token.points)
-            metrics, decisions, reliabilities, soft = acs(self.path_metrics, bm, w1, w0)
+            metrics, decisions, reliabilities, soft, competing = acs(
+                self.path_metrics, bm, w1, w0, self.window[0].soft)
         if self.trace:
-            self.trace(self, cycle, stage_token, metrics, decisions, reliabilities, soft)
+            self.trace(self, cycle, stage_token, metrics, decisions, reliabilities, soft, competing)
         if not self.reset_registered:
             metrics = [0] * STATES
         self.path_metrics = metrics
         self.survivors = [[t] + self.survivors[decisions[t]][:self.depth - 1]
                           for t in range(STATES)]
-        self.window = [Stage(stage_token is not None, reliabilities, soft)] + self.window[:-1]
+        self.window = [Stage(stage_token is not None, reliabilities, soft, competing)] + self.window[:-1]
         self.front = [token] + self.front[:-1]
         self.former = [formed] + self.former[:-1]
 
@@ -352,8 +384,11 @@ class Tile:
             if (label >> bit) & 1:
                 value = -value
             interferer.append(value)
-        wanted_bit1, wanted_bit0 = oldest.soft[label]
-        wanted = [wanted_bit0, wanted_bit1]
+        wanted = []
+        for j in (1, 0):
+            value = oldest.soft[label][j]
+            magnitude = min(abs(value), following.competitors[next_label][j])
+            wanted.append(-magnitude if value < 0 else magnitude)
         self.scaled_values.update(wanted + interferer)
         return Output(True, pack_llrs([scale_llr(value, self.scale) for value in wanted]),
                       pack_llrs([scale_llr(value, self.scale) for value in interferer]))
@@ -430,13 +465,14 @@ def replay_tile(folder, depth, first, last):
     info = read_hex(os.path.join(folder, "info.hex"))
     stimulus = read_hex(os.path.join(folder, "stim.hex"))
 
-    def show(tile, cycle, token, metrics, decisions, reliabilities, soft):
+    def show(tile, cycle, token, metrics, decisions, reliabilities, soft, competing):
         if first <= cycle <= last:
             sample = "-" if token is None else f"sample of cycle {token.cycle} ({token.ri}, {token.rq})"
             print(f"cycle {cycle}: stage {sample}")
             print(f"  path metrics {metrics}  decisions {decisions}")
             print(f"  reliabilities {reliabilities}")
             print(f"  wanted soft values {soft}")
+            print(f"  wanted competitors {competing}")
 
     tile = Tile(depth, info[2], trace=show)
     for cycle, word in enumerate(stimulus):

@@ -12,7 +12,8 @@ module acs_array
   output logic                                             decision_valid,
   output label_t [NUM_STATES-1:0]                          decision,
   output reliability_t [NUM_STATES-1:0][LABEL_WIDTH-1:0]   reliability,
-  output soft_t [NUM_STATES-1:0][1:0]                      soft_value
+  output soft_t [NUM_STATES-1:0][1:0]                      soft_value,
+  output reliability_t [NUM_STATES-1:0][NUM_STATES-1:0]    metric_difference
 );
 
   // arrays are indexed [target state][source state]
@@ -34,6 +35,28 @@ module acs_array
     end else begin
       decision_valid <= metric_valid;
     end
+  end
+
+  // Last stage's metrics and branch metrics, so that every candidate can be
+  // formed again one cycle later, away from the recursion. An identity
+  // stage loads zero branch metrics once and then holds them.
+  logic delayed_clk;
+  path_metric_t [NUM_STATES-1:0] previous_metric;
+  branch_metric_t [NUM_STATES-1:0][NUM_STATES-1:0] delayed_branch_metric;
+
+  clock_gate delayed_gate (
+    .clk         (clk),
+    .enable      (metric_valid | decision_valid),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    previous_metric <= window_metric;
+  end
+
+  always_ff @(posedge delayed_clk) begin
+    delayed_branch_metric <= branch_metric;
   end
 
   for (genvar target = 0; target < NUM_STATES; target++) begin : state
@@ -163,6 +186,28 @@ module acs_array
           reliability[target][bit_index] <= '1;
         end else begin
           reliability[target][bit_index] <= difference[bit_index][REL_WIDTH-1:0];
+        end
+      end
+    end
+
+    // every candidate less the winner's, clamped as the reliabilities are;
+    // on an identity stage the held metrics less the state's own
+    path_metric_t candidate_difference [NUM_STATES];
+
+    always_comb begin
+      for (int source = 0; source < NUM_STATES; source++) begin
+        candidate_difference[source] = previous_metric[source] + PM_WIDTH'(delayed_branch_metric[target][source]) - held_metric;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int source = 0; source < NUM_STATES; source++) begin
+        if (candidate_difference[source][PM_WIDTH-1]) begin
+          metric_difference[target][source] <= '0;
+        end else if (candidate_difference[source][PM_WIDTH-2:REL_WIDTH] != '0) begin
+          metric_difference[target][source] <= '1;
+        end else begin
+          metric_difference[target][source] <= candidate_difference[source][REL_WIDTH-1:0];
         end
       end
     end

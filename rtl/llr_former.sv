@@ -9,6 +9,7 @@ module llr_former
   input  label_t [NUM_STATES-1:0]                         oldest_label,
   input  label_t [NUM_STATES-1:0]                         second_label,
   input  reliability_t [NUM_STATES-1:0][LABEL_WIDTH-1:0]  second_reliability,
+  input  reliability_t [NUM_STATES-1:0][1:0]              second_competitor,
   input  soft_t [NUM_STATES-1:0][1:0]                     oldest_soft_value,
   input  logic                                            oldest_valid,
   output logic                                            llr_vld,
@@ -59,6 +60,7 @@ module llr_former
   label_t decided_label;
   reliability_t [LABEL_WIDTH-1:0] selected_reliability;
   soft_t [1:0] selected_soft_value;
+  reliability_t [1:0] selected_competitor;
 
   clock_gate select_gate (
     .clk         (clk),
@@ -71,6 +73,7 @@ module llr_former
     decided_label <= decided_label_next;
     selected_reliability <= second_reliability[following_label_next];
     selected_soft_value <= oldest_soft_value[decided_label_next];
+    selected_competitor <= second_competitor[following_label_next];
   end
 
   always_ff @(posedge clk) begin
@@ -93,6 +96,26 @@ module llr_former
     end
   end
 
+  // wanted values: the soft value's sign, and its magnitude limited by the
+  // best path through another state of the next stage
+  soft_t [1:0] wanted_value;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 2; bit_index++) begin
+      soft_t magnitude;
+      soft_t limit;
+      magnitude = selected_soft_value[bit_index];
+      if (magnitude[SOFT_WIDTH-1]) begin
+        magnitude = -magnitude;
+      end
+      limit = soft_t'({1'b0, selected_competitor[bit_index]});
+      if (limit < magnitude) begin
+        magnitude = limit;
+      end
+      wanted_value[bit_index] = selected_soft_value[bit_index][SOFT_WIDTH-1] ? -magnitude : magnitude;
+    end
+  end
+
   // Output registers. The gate stays closed during a core reset, because the
   // symbol that the reset drops must not overwrite the held LLRs.
   logic output_clk;
@@ -106,7 +129,7 @@ module llr_former
 
   always_ff @(posedge output_clk) begin
     for (int bit_index = 0; bit_index < 2; bit_index++) begin
-      llrw[bit_index*LLR_WIDTH +: LLR_WIDTH] <= scale_value(selected_soft_value[bit_index], scale);
+      llrw[bit_index*LLR_WIDTH +: LLR_WIDTH] <= scale_value(wanted_value[bit_index], scale);
     end
     for (int bit_index = 0; bit_index < LABEL_WIDTH; bit_index++) begin
       llri[bit_index*LLR_WIDTH +: LLR_WIDTH] <= scale_value(interferer_value[bit_index], scale);

@@ -137,20 +137,22 @@ module mlse_tile
   label_t [NUM_STATES-1:0] decision;
   reliability_t [NUM_STATES-1:0][LABEL_WIDTH-1:0] reliability;
   soft_t [NUM_STATES-1:0][1:0] soft_value;
+  reliability_t [NUM_STATES-1:0][NUM_STATES-1:0] metric_difference;
 
   acs_array acs (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .metric_valid   (metric_valid),
-    .branch_metric  (branch_metric),
-    .soft_value_1   (branch_soft_1),
-    .soft_value_0   (branch_soft_0),
-    .window_metric  (window_metric),
-    .decision_valid (decision_valid),
-    .decision       (decision),
-    .reliability    (reliability),
-    .soft_value     (soft_value)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .metric_valid      (metric_valid),
+    .branch_metric     (branch_metric),
+    .soft_value_1      (branch_soft_1),
+    .soft_value_0      (branch_soft_0),
+    .window_metric     (window_metric),
+    .decision_valid    (decision_valid),
+    .decision          (decision),
+    .reliability       (reliability),
+    .soft_value        (soft_value),
+    .metric_difference (metric_difference)
   );
 
   // survivor window
@@ -158,6 +160,7 @@ module mlse_tile
   label_t [NUM_STATES-1:0] oldest_label;
   label_t [NUM_STATES-1:0] second_label;
   reliability_t [NUM_STATES-1:0][LABEL_WIDTH-1:0] second_reliability;
+  reliability_t [NUM_STATES-1:0][1:0] second_competitor;
   soft_t [NUM_STATES-1:0][1:0] oldest_soft_value;
   logic oldest_valid;
 
@@ -169,10 +172,12 @@ module mlse_tile
     .decision           (decision),
     .reliability        (reliability),
     .soft_value         (soft_value),
+    .metric_difference  (metric_difference),
     .best_state         (best_state),
     .oldest_label       (oldest_label),
     .second_label       (second_label),
     .second_reliability (second_reliability),
+    .second_competitor  (second_competitor),
     .oldest_soft_value  (oldest_soft_value),
     .oldest_valid       (oldest_valid)
   );
@@ -187,6 +192,7 @@ module mlse_tile
     .oldest_label       (oldest_label),
     .second_label       (second_label),
     .second_reliability (second_reliability),
+    .second_competitor  (second_competitor),
     .oldest_soft_value  (oldest_soft_value),
     .oldest_valid       (oldest_valid),
     .llr_vld            (llr_vld),

@@ -8,10 +8,12 @@ module sova_window
   input  label_t [NUM_STATES-1:0]                         decision,
   input  reliability_t [NUM_STATES-1:0][LABEL_WIDTH-1:0]  reliability,
   input  soft_t [NUM_STATES-1:0][1:0]                     soft_value,
+  input  reliability_t [NUM_STATES-1:0][NUM_STATES-1:0]   metric_difference,
   output logic [NUM_STATES-1:0]                           best_state,
   output label_t [NUM_STATES-1:0]                         oldest_label,
   output label_t [NUM_STATES-1:0]                         second_label,
   output reliability_t [NUM_STATES-1:0][LABEL_WIDTH-1:0]  second_reliability,
+  output reliability_t [NUM_STATES-1:0][1:0]              second_competitor,
   output soft_t [NUM_STATES-1:0][1:0]                     oldest_soft_value,
   output logic                                            oldest_valid
 );
@@ -66,7 +68,75 @@ module sova_window
     end
   end
 
+  // Wanted competitors: for each state and wanted bit, the best candidate
+  // from another predecessor whose own decision has the other bit, or that
+  // pays its own soft value to get it. The metric differences arrive one
+  // cycle after the decisions, when position 1 holds this stage's
+  // decisions and soft stage 2 the previous stage's soft values, so the
+  // competitors line up with the reliabilities.
+  function automatic reliability_t smaller(input reliability_t first, input reliability_t second);
+    return second < first ? second : first;
+  endfunction
+
+  logic [NUM_STATES-1:0][1:0] previous_bit;
+  reliability_t [NUM_STATES-1:0][1:0] previous_magnitude;
+
+  always_comb begin
+    for (int state = 0; state < NUM_STATES; state++) begin
+      for (int bit_index = 0; bit_index < 2; bit_index++) begin
+        previous_bit[state][bit_index] = soft_stage[2][state][bit_index][SOFT_WIDTH-1];
+        if (previous_bit[state][bit_index]) begin
+          previous_magnitude[state][bit_index] = REL_WIDTH'(-soft_stage[2][state][bit_index]);
+        end else begin
+          previous_magnitude[state][bit_index] = REL_WIDTH'(soft_stage[2][state][bit_index]);
+        end
+      end
+    end
+  end
+
+  reliability_t [NUM_STATES-1:0][1:0] competitor;
+
+  for (genvar state = 0; state < NUM_STATES; state++) begin : competitor_state
+    label_t winner;
+    logic [REL_WIDTH:0] cost [2][NUM_STATES];
+    reliability_t pair_best [2][NUM_STATES/2];
+    reliability_t quad_best [2][NUM_STATES/4];
+
+    assign winner = ~survivor[1][state];
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 2; bit_index++) begin
+        for (int source = 0; source < NUM_STATES; source++) begin
+          cost[bit_index][source] = (REL_WIDTH+1)'(metric_difference[state][source]);
+          if (previous_bit[source][bit_index] == previous_bit[winner][bit_index]) begin
+            cost[bit_index][source] = cost[bit_index][source] + (REL_WIDTH+1)'(previous_magnitude[source][bit_index]);
+          end
+          if (source == int'(winner) || cost[bit_index][source][REL_WIDTH]) begin
+            cost[bit_index][source] = '1;
+          end
+        end
+        for (int index = 0; index < NUM_STATES / 2; index++) begin
+          pair_best[bit_index][index] = smaller(cost[bit_index][2*index][REL_WIDTH-1:0], cost[bit_index][2*index+1][REL_WIDTH-1:0]);
+        end
+        for (int index = 0; index < NUM_STATES / 4; index++) begin
+          quad_best[bit_index][index] = smaller(pair_best[bit_index][2*index], pair_best[bit_index][2*index+1]);
+        end
+        competitor[state][bit_index] = smaller(quad_best[bit_index][0], quad_best[bit_index][1]);
+      end
+    end
+  end
+
+  reliability_t [NUM_STATES-1:0][1:0] competitor_stage [1:WINDOW_DEPTH-2];
+
+  always_ff @(posedge clk) begin
+    competitor_stage[1] <= ~competitor;
+    for (int stage = 2; stage < WINDOW_DEPTH - 1; stage++) begin
+      competitor_stage[stage] <= ~competitor_stage[stage-1];
+    end
+  end
+
   assign second_reliability = reliability_stage[WINDOW_DEPTH-2] ^ {NUM_STATES*LABEL_WIDTH*REL_WIDTH{DEPTH_ODD}};
+  assign second_competitor = competitor_stage[WINDOW_DEPTH-2] ^ {NUM_STATES*2*REL_WIDTH{DEPTH_ODD}};
   assign oldest_soft_value = soft_stage[WINDOW_DEPTH] ^ {NUM_STATES*2*SOFT_WIDTH{DEPTH_ODD}};
   assign oldest_valid = valid_stage[WINDOW_DEPTH];
 

@@ -45,7 +45,4 @@ figure = "latency_over_window_cycles"
 value = "bench_latency_cycles - bench_window_depth"
 max = 16
 
-# outline at RTL freeze: 138.24 um square, 54% routed utilization
-[[goal]]
-figure = "die_area_um2"
-max = 19110.3
+# the outline goal returns at the next RTL freeze, because the wanted-bit soft values change the tile

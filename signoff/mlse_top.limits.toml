@@ -72,7 +72,4 @@ figure = "latency_over_window_cycles"
 value = "bench_latency_cycles - bench_window_depth"
 max = 16
 
-# outline at RTL freeze: 336 x 624 um, the 2 x 4 tile array, 8.64 um channels and the 48 um bump grid
-[[goal]]
-figure = "die_area_um2"
-max = 209664.0
+# the outline goal returns at the next RTL freeze, because the wanted-bit soft values change the tile

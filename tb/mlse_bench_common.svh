@@ -498,8 +498,7 @@
     $finish;
   endtask
 
-  // the case of +test=NAME under LEVEL in the patched copy, and the length
-  // of its run
+  // the case of +test=NAME under LEVEL, and the length of its run
   task automatic open_case(input string level, input real watchdog_base_ns);
     int last_expected_cycle;
 
@@ -530,7 +529,7 @@
       end_bench();
       return;
     end
-    case_dir = {"build/llr_rounding/source/tests/cases/", level, "/", test_name};
+    case_dir = {"tests/cases/", level, "/", test_name};
     load_case();
     if (errors != 0) begin
       end_bench();

@@ -12,21 +12,10 @@ source tests/checks.sh
 cpus="$(taskset -cp $$ | sed 's/.*: //')"
 echo "$(nproc) CPUs (${cpus})"
 
-# Release 1.1 is release 1.0 with the patches of eco/llr_rounding, applied
-# to a copy under build/llr_rounding/source. Its function is checked there.
 cases_current() {
   rm -rf build/ci/cases
   python3 model/gen_cases.py --output build/ci/cases
   diff -r -q tests/cases build/ci/cases --exclude README.rst
-}
-
-llr_rtl() {
-  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1"
-}
-
-llr_reset_rtl() {
-  make -f tests/sim/Makefile reset-rtl SIM_OUT=build/ci/llr_sim \
-    tile_rtl="$(llr_rtl designs/mlse_tile_llr_rounding.json)" top_rtl="$(llr_rtl designs/mlse_top_llr_rounding.json)"
 }
 
 # The top's early check reads provisional tile views made from the tile's
@@ -52,15 +41,13 @@ function_checks() {
   check stage-hash bash tests/stage_hash.sh
   check model python3 model/check_model.py
   check cases-current cases_current
-  check llr-source make llr-source
-  check_after llr-source llr-model make llr-model
-  check_after llr-source llr-symmetry make llr-symmetry
-  check_after llr-source reset-simulation llr_reset_rtl
+  check reset-simulation make -f tests/sim/Makefile reset-rtl
   check reset-fault make -f tests/sim/Makefile reset-fault
-  check_after llr-source tile-function verdict PARTIAL signoff run signoff/mlse_tile_llr_rounding.toml \
-    --only lock,design,bench,mutants,coverage --out build/ci/tile_function
-  check_after llr-source top-function verdict PARTIAL signoff run signoff/mlse_top_llr_rounding.toml \
-    --only lock,design,bench,mutants,coverage --out build/ci/top_function
+  check llr-symmetry make -f tests/sim/Makefile llr-symmetry
+  check tile-function verdict PARTIAL signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/tile_function
+  check top-function verdict PARTIAL signoff run signoff/mlse_top.toml --only lock,design,bench,mutants,coverage \
+    --out build/ci/top_function
 }
 
 flow_checks &

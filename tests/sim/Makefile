@@ -150,3 +150,18 @@ models-check: $(SIM)/cell_models.py
 	yosys -q -l $(SIM_OUT)/models/check.log -s $(SIM_OUT)/models/check.ys
 	echo "$$(grep -c 'SUCCESS' $(SIM_OUT)/models/check.log) of $$(wc -l < $(SIM_OUT)/models/cells.txt) cells equal to their Liberty function"
 	test "$$(grep -c 'SUCCESS' $(SIM_OUT)/models/check.log)" = "$$(wc -l < $(SIM_OUT)/models/cells.txt)"
+
+# llr_former alone over every scale and value
+.PHONY: llr-symmetry
+LLR_RTL ?= rtl
+llr-symmetry: $(SIM)/llr_symmetry_tb.sv
+	rm -rf $(SIM_OUT)/symmetry
+	mkdir -p $(SIM_OUT)/symmetry
+	verilator --binary --timing -Wno-fatal -j 1 --top-module llr_symmetry_tb -Mdir $(SIM_OUT)/symmetry/obj \
+	  $(LLR_RTL)/mlse_pkg.sv $(LLR_RTL)/clock_gate.sv $(LLR_RTL)/llr_former.sv $< > $(SIM_OUT)/symmetry/build.log 2>&1 \
+	  || { tail -n 20 $(SIM_OUT)/symmetry/build.log; echo "LLR SYMMETRY FAIL: the bench did not build"; exit 1; }
+	@$(SIM_OUT)/symmetry/obj/Vllr_symmetry_tb > $(SIM_OUT)/symmetry/run.log 2>&1; \
+	  status=$$?; \
+	  grep -v '^LLR SYMMETRY' $(SIM_OUT)/symmetry/run.log | tail -n 25; \
+	  grep '^LLR SYMMETRY' $(SIM_OUT)/symmetry/run.log || echo "LLR SYMMETRY FAIL: no verdict, exit status $$status"; \
+	  [ $$status -eq 0 ] && grep -q '^LLR SYMMETRY PASS' $(SIM_OUT)/symmetry/run.log

@@ -16,6 +16,7 @@ module llr_symmetry_tb;
   label_t [NUM_STATES-1:0] oldest_label;
   label_t [NUM_STATES-1:0] second_label;
   reliability_t [NUM_STATES-1:0][LABEL_WIDTH-1:0] second_reliability;
+  reliability_t [NUM_STATES-1:0][1:0] second_competitor;
   soft_t [NUM_STATES-1:0][1:0] oldest_soft_value;
   logic oldest_valid;
   logic llr_vld;
@@ -96,6 +97,8 @@ module llr_symmetry_tb;
       end
       oldest_soft_value[s][0] = soft_t'($urandom);
       oldest_soft_value[s][1] = soft_t'($urandom);
+      second_competitor[s][0] = reliability_t'($urandom);
+      second_competitor[s][1] = reliability_t'($urandom);
     end
     best_state = NUM_STATES'(1) << state;
     oldest_label[state] = decided;
@@ -105,11 +108,14 @@ module llr_symmetry_tb;
     second_reliability[following][2] = reliability_t'(63 - reliability);
     oldest_soft_value[decided][0] = soft_t'(wanted);
     oldest_soft_value[decided][1] = soft_t'(-wanted);
+    second_competitor[following][0] = '1;
+    second_competitor[following][1] = '1;
     oldest_valid = 1'b1;
 
-    // -(-64) does not fit the soft value, which wraps it to -64
-    pending_value.push_back(wanted);
-    pending_value.push_back((wanted == VALUE_MIN) ? VALUE_MIN : -wanted);
+    // The wanted competitor of 63 limits only -64, to -63. -(-64) does not
+    // fit the soft value, which wraps it to -64.
+    pending_value.push_back((wanted == VALUE_MIN) ? -63 : wanted);
+    pending_value.push_back((wanted == VALUE_MIN) ? -63 : -wanted);
     pending_value.push_back(flip ? -reliability : reliability);
     pending_value.push_back(flip ? reliability : -reliability);
     pending_value.push_back(flip ? -(63 - reliability) : 63 - reliability);
@@ -157,7 +163,7 @@ module llr_symmetry_tb;
           for (int i = 0; i < 5; i++) begin
             record(gain[i], value[i], llr[i], (i < 2) ? $sformatf("llrw %0d", i) : $sformatf("llri %0d", i - 2));
           end
-          if (value[0] != VALUE_MIN && llr[1] != -llr[0]) begin
+          if (value[1] == -value[0] && llr[1] != -llr[0]) begin
             report($sformatf("scale %0d: llrw fields %0d and %0d for values %0d and %0d", gain[0], llr[0],
                              llr[1], value[0], value[1]));
           end
@@ -204,13 +210,13 @@ module llr_symmetry_tb;
       report($sformatf("%0d lines never left", pending_value.size() / 5));
     end
 
-    // LLR(-v) = -LLR(v) wherever both exist
+    // LLR(-v) = -LLR(v) over -63 to 63, since the wanted competitor limits -64
     missing = 0;
     for (int gain = 0; gain < SCALES; gain++) begin
-      for (int value = VALUE_MIN; value <= VALUE_MAX; value++) begin
+      for (int value = VALUE_MIN + 1; value <= VALUE_MAX; value++) begin
         if (!seen[gain][value - VALUE_MIN]) begin
           missing++;
-        end else if (value > VALUE_MIN && seen[gain][-value - VALUE_MIN]
+        end else if (seen[gain][-value - VALUE_MIN]
                      && seen_llr[gain][-value - VALUE_MIN] != -seen_llr[gain][value - VALUE_MIN]) begin
           report($sformatf("scale %0d: LLR(%0d) = %0d, LLR(%0d) = %0d", gain, value,
                            seen_llr[gain][value - VALUE_MIN], -value, seen_llr[gain][-value - VALUE_MIN]));
@@ -222,7 +228,7 @@ module llr_symmetry_tb;
     end
 
     if (errors == 0) begin
-      $display("LLR SYMMETRY PASS: %0d LLRs over %0d scales and values %0d to %0d", checked, SCALES, VALUE_MIN,
+      $display("LLR SYMMETRY PASS: %0d LLRs over %0d scales and values %0d to %0d", checked, SCALES, VALUE_MIN + 1,
                VALUE_MAX);
       $finish;
     end else begin

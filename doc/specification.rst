@@ -562,8 +562,11 @@ LSB at any angle, :math:`|h_1|` below 7 LSB, any phase, the 32 joint points
 :math:`A a + h_0 b` at least 28 LSB apart, and noise of 14 to 21 LSB per axis
 with :math:`g = \mathrm{round}(2048/\sigma^2)`, at full rate on every pair.
 The bits are sorted into bins of four LLR magnitudes. In every bin from 8 up
-that holds at least 100 bits, the wanted bits must be wrong less than 5% of
-the time.
+that holds at least 100 bits, the wanted bits must be wrong less than 1% of
+the time, and the interferer bits no more often than in the same run without
+the wanted competitors, within two standard deviations of the bin. The
+wanted limit is tighter than calibration alone needs, so that a competitor
+read one stage early or late, which gives about 4%, fails.
 
 Tile pipeline
 =============
@@ -660,10 +663,11 @@ be closed.
      - Keeps
    * - core alone
      - the pipeline valids, path metrics (to 0), output valids, the core
-       copies of tile control (to their defaults, not configured), the
-       handshake state of the core side
+       copies of tile control (to their defaults, not configured), the core
+       side of the commit and control handshakes
      - ring registers, coefficient sets in use, a pending commit (it is
-       carried out after the reset)
+       carried out after the reset), the status handshake, which goes on
+       copying the cleared core side
    * - ring alone
      - ring registers (to their defaults), ring words in flight, the ring side
        of every handshake (a pending commit is dropped)
@@ -725,6 +729,14 @@ commit or control transfer is carried out after the reset. A ring reset only
 lowers the request, and the core side never acts on a request that it has not
 seen. A core reset after ``coef_ld`` but before the acknowledge repeats the
 load, because the acknowledge has not risen.
+
+Neither reset changes data that the other side can still capture. The control
+word is copied into a register without reset as its request rises, as the
+coefficient set is at a commit, so a ring reset that lowers the request
+leaves the word in place while the core side may still see the request. The
+status request has no core reset, so a core reset never reloads the status
+word before its acknowledge has been seen, and ``STATUS`` reads the cleared
+core side (0x1002) during a long core reset.
 
 The core side of a tile reports its ``configured`` flag to the ring side
 through a two-flop synchronizer. While the flag reads 0 and no transfer is in

@@ -104,15 +104,17 @@ module llr_former
     for (int bit_index = 0; bit_index < 2; bit_index++) begin
       soft_t magnitude;
       soft_t limit;
+      logic negative;
       magnitude = selected_soft_value[bit_index];
-      if (magnitude[SOFT_WIDTH-1]) begin
+      negative = magnitude[SOFT_WIDTH-1];
+      if (negative) begin
         magnitude = -magnitude;
       end
       limit = soft_t'({1'b0, selected_competitor[bit_index]});
       if (limit < magnitude) begin
         magnitude = limit;
       end
-      wanted_value[bit_index] = selected_soft_value[bit_index][SOFT_WIDTH-1] ? -magnitude : magnitude;
+      wanted_value[bit_index] = negative ? -magnitude : magnitude;
     end
   end
 

@@ -91,6 +91,23 @@ module ring_stop (
     .q(control)
   );
 
+  // the word in transfer is copied as the request rises and has no reset,
+  // because a ring reset clears the register at the edge where the request
+  // falls, while the core side may still capture for two of its cycles
+  logic [8:0] control_held;
+
+  gated_register #(
+    .WIDTH(9),
+    .HAS_RESET(1'b0)
+  ) control_hold (
+    .clk(ring_clk),
+    .rst(1'b0),
+    .enable(control_send),
+    .test_enable(scan_en),
+    .d(control),
+    .q(control_held)
+  );
+
   // control transfer, core side
   logic control_request_seen;
   logic control_capture;
@@ -122,7 +139,7 @@ module ring_stop (
     .rst(rst),
     .enable(control_capture),
     .test_enable(scan_en),
-    .d(control),
+    .d(control_held),
     .q({scale, enable})
   );
 
@@ -139,12 +156,11 @@ module ring_stop (
     .sync_out(status_ack_seen)
   );
 
+  // the request has no core reset, so that a core reset cannot reload the
+  // held word under the ring side's capture, and the cleared control is
+  // still reported during the reset
   always_ff @(posedge clk) begin
-    if (rst) begin
-      status_request <= 1'b0;
-    end else begin
-      status_request <= ~status_ack_seen;
-    end
+    status_request <= ~status_ack_seen;
   end
 
   gated_register #(

@@ -78,19 +78,15 @@ module sova_window
     return second < first ? second : first;
   endfunction
 
-  logic [NUM_STATES-1:0][1:0] previous_bit;
-  reliability_t [NUM_STATES-1:0][1:0] previous_magnitude;
+  logic previous_bit [NUM_STATES][2];
+  reliability_t previous_magnitude [NUM_STATES][2];
 
-  always_comb begin
-    for (int state = 0; state < NUM_STATES; state++) begin
-      for (int bit_index = 0; bit_index < 2; bit_index++) begin
-        previous_bit[state][bit_index] = soft_stage[2][state][bit_index][SOFT_WIDTH-1];
-        if (previous_bit[state][bit_index]) begin
-          previous_magnitude[state][bit_index] = REL_WIDTH'(-soft_stage[2][state][bit_index]);
-        end else begin
-          previous_magnitude[state][bit_index] = REL_WIDTH'(soft_stage[2][state][bit_index]);
-        end
-      end
+  for (genvar state = 0; state < NUM_STATES; state++) begin : previous_state
+    for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : previous_soft
+      soft_t value;
+      assign value = soft_stage[2][state][bit_index];
+      assign previous_bit[state][bit_index] = value[SOFT_WIDTH-1];
+      assign previous_magnitude[state][bit_index] = REL_WIDTH'(value[SOFT_WIDTH-1] ? -value : value);
     end
   end
 

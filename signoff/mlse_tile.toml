@@ -87,5 +87,5 @@ reason = "acknowledge, configured flag and status request, from clk into two-flo
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring/control_register.q*", "ring/status_hold.q*"]
+from = ["ring/control_hold.q*", "ring/status_hold.q*"]
 reason = "control and status words, held by their handshakes while the request crosses; the capture gate opens on the synchronized request"

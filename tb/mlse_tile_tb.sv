@@ -186,11 +186,10 @@ module mlse_tile_tb;
         batch_run();
       end
 
-      // STATUS is a ring register, which a core reset keeps; the core side
-      // renews it only once the reset has ended
+      // STATUS follows the cleared core side within 16 ring cycles
       if (rises[i] - falls[i] >= 300) begin
         wait (cycle >= falls[i] + 150);
-        batch_read("STATUS late in a core reset", 0, 1, status_value);
+        batch_read("STATUS late in a core reset", 0, 1, 16'h1002);
         batch_read("CONTROL late in a core reset", 0, 0, control_value);
         batch_run();
       end

@@ -48,8 +48,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 2
 export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/mlse_top/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/mlse_top/regions.tcl
-# repair buffers that land over a tile move up to half a tile (73.44 um) to a channel
-export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
+# repair buffers that land over a tile move up to half a tile (82.08 um) to a channel
+export DETAIL_PLACEMENT_ARGS = -max_displacement {90 90}
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

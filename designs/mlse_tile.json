@@ -41,7 +41,8 @@
       "+test=extremes",
       "+test=amplitudes",
       "+test=disabled",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

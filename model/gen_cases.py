@@ -362,6 +362,101 @@ def ranked_burst_ends(run, carriers, depth):
         follow(follower, run.cycles[start:])
 
 
+# one-cycle gaps at low SNR, where a symbol can leave along a state that is
+# not the best of the held metrics
+
+HELD_H1_RATIO = (0.8, 1.0)
+HELD_SNR_DB = 4.0
+HELD_SYMBOLS = 150
+HELD_GAP_SHARE = 0.6
+HELD_CHANNELS = 60
+
+
+def strong_h1_channel(rng):
+    # With h1 near h0 the next sample tells the previous interferer symbol
+    # apart, so the best path often turns back through a state that was not
+    # the best after its own stage.
+    channel = random_channel(rng)
+    channel.h1 = cmath.rect(channel.amplitude * rng.uniform(*HELD_H1_RATIO), rng.uniform(0, 2 * math.pi))
+    return channel
+
+
+class TracedTile(model.Tile):
+    """A model tile that keeps every stage and the state that each LLR leaves along."""
+
+    def __init__(self, depth, control):
+        super().__init__(depth, control, trace=self.keep_stage)
+        self.stages = {}
+        self.departures = []
+
+    def keep_stage(self, tile, cycle, token, metrics, decisions, reliabilities, soft, competing):
+        self.stages[cycle] = (token is not None, list(metrics), soft)
+
+    def form(self):
+        output = super().form()
+        if output.valid:
+            survivor = self.survivors[model.best_state(self.path_metrics)]
+            self.departures.append((self.cycle - self.depth, survivor[-1]))
+        return output
+
+
+def held_metric_limits(tile, departures):
+    """Pairs (t, s) where a symbol before an identity stage left along t and s,
+    below t in the held metrics, alone set the competitor that limits a wanted LLR."""
+    pairs = set()
+    scale = (tile.control >> 8) & 0xFF
+    for stage, label in departures:
+        valid, metrics, _ = tile.stages[stage + 1]
+        if valid:
+            continue
+        soft = tile.stages[stage][2]
+        for bit in range(2):
+            costs = {}
+            for source in range(model.STATES):
+                if source == label:
+                    continue
+                cost = model.clamped_difference(metrics[source], metrics[label])
+                if (soft[source][bit] < 0) == (soft[label][bit] < 0):
+                    cost += abs(soft[source][bit])
+                costs[source] = min(cost, model.RELIABILITY_MAX)
+            first, second = sorted(costs, key=costs.get)[:2]
+            if costs[first] == costs[second] or model.signed(metrics[first] - metrics[label], 9) >= 0:
+                continue
+            magnitude = abs(soft[label][bit])
+            if (model.scale_llr(min(magnitude, costs[first]), scale)
+                    != model.scale_llr(min(magnitude, costs[second]), scale)):
+                pairs.add((label, first))
+    return pairs
+
+
+def held_metric_bursts(run, carriers, depth):
+    # Every ordered pair (t, s) of states is seen once with a symbol before a
+    # one-cycle gap leaving along t, and s, below t in the held metrics,
+    # alone setting the wanted competitor that limits its LLR. Its negative
+    # difference must be clamped to 0 for the LLR to come out right.
+    follower = TracedTile(depth, run.control)
+    follow(follower, run.cycles)
+    missing = set(RANKED_PAIRS)
+    checked = len(follower.departures)
+    for _ in range(HELD_CHANNELS):
+        start = len(run.cycles)
+        channel = strong_h1_channel(run.rng)
+        run.load(channel)
+        carriers.channel = channel
+        carriers.sigma = noise_sigma(channel.amplitude, HELD_SNR_DB)
+        for _ in range(HELD_SYMBOLS):
+            run.add(1, carriers.next()[0])
+            if run.rng.random() < HELD_GAP_SHARE:
+                run.idle(1, garbage=True)
+        follow(follower, run.cycles[start:])
+        missing -= held_metric_limits(follower, follower.departures[checked:])
+        checked = len(follower.departures)
+        if not missing:
+            return
+    raise AssertionError(f"{run.name}: {HELD_CHANNELS} channels leave the held-metric pairs {sorted(missing)} "
+                         "without a wanted LLR that they limit")
+
+
 def tile_gaps(depth):
     run = TileRun("gaps", 1103)
     channel = random_channel(run.rng)
@@ -369,6 +464,7 @@ def tile_gaps(depth):
     run.load(channel)
     traffic_with_gaps(run, carriers, 4000 - TAIL_CYCLES - 200, depth)
     ranked_burst_ends(run, carriers, depth)
+    held_metric_bursts(run, carriers, depth)
     run.idle(TAIL_CYCLES)
     return run, carriers
 
@@ -824,9 +920,24 @@ def top_core_reset(depth):
     return run
 
 
+# one-cycle ring resets after a long one, in consecutive ring cycles: the
+# ring cycles from the end of the long reset, the length of the long reset,
+# and the ring cycles left after each short one for the tiles' STATUS reads
+RING_PROBE_OFFSETS = range(12, 20)
+RING_PROBE_LONG_CYCLES = 40
+RING_PROBE_SETTLE = 50
+
+
+def ring_cycles(count):
+    """Core cycles that span the given number of ring_clk cycles."""
+    return round(count * RING_PERIOD_PS / CORE_PERIOD_PS)
+
+
 def top_ring_reset(depth):
-    # after each reset the bench reads every register back, about 90 ring
-    # cycles, and fills the bank for the next one, about 120 more
+    # After each of the first three resets the bench reads every register
+    # back, about 90 ring cycles, and fills the bank for the next one, about
+    # 120 more. The short resets that follow meet the status handshake of
+    # every tile in each phase that its free-running round trip can have.
     run = TopRun("ring_reset", 2104)
     run.traffic(400)
     run.traffic(250, ring_rst_n=0)
@@ -836,7 +947,12 @@ def top_ring_reset(depth):
     run.idle(20)
     run.traffic(1900)
     run.traffic(1, ring_rst_n=0)
-    run.traffic(5700 - len(run.cycles) - TAIL_CYCLES)
+    run.traffic(2000)
+    for offset in RING_PROBE_OFFSETS:
+        run.traffic(RING_PROBE_LONG_CYCLES, ring_rst_n=0)
+        run.traffic(ring_cycles(offset))
+        run.traffic(1, ring_rst_n=0)
+        run.traffic(ring_cycles(RING_PROBE_SETTLE))
     run.idle(TAIL_CYCLES)
     return run
 

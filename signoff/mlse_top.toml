@@ -105,6 +105,8 @@ sources.VDD = [
   ["M9", 25.500, 497.6], ["M9", 25.500, 500.8], ["M9", 25.500, 504.0], ["M9", 25.500, 507.2], ["M9", 25.500, 510.4],
   ["M9", 19.500, 593.6], ["M9", 19.500, 596.8], ["M9", 19.500, 600.0], ["M9", 19.500, 603.2], ["M9", 19.500, 606.4],
   ["M9", 25.500, 593.6], ["M9", 25.500, 596.8], ["M9", 25.500, 600.0], ["M9", 25.500, 603.2], ["M9", 25.500, 606.4],
+  ["M9", 19.500, 689.6], ["M9", 19.500, 692.8], ["M9", 19.500, 696.0], ["M9", 19.500, 699.2], ["M9", 19.500, 702.4],
+  ["M9", 25.500, 689.6], ["M9", 25.500, 692.8], ["M9", 25.500, 696.0], ["M9", 25.500, 699.2], ["M9", 25.500, 702.4],
   ["M9", 67.500, 65.6], ["M9", 67.500, 68.8], ["M9", 67.500, 72.0], ["M9", 67.500, 75.2], ["M9", 67.500, 78.4],
   ["M9", 73.500, 65.6], ["M9", 73.500, 68.8], ["M9", 73.500, 72.0], ["M9", 73.500, 75.2], ["M9", 73.500, 78.4],
   ["M9", 67.500, 161.6], ["M9", 67.500, 164.8], ["M9", 67.500, 168.0], ["M9", 67.500, 171.2], ["M9", 67.500, 174.4],
@@ -117,6 +119,8 @@ sources.VDD = [
   ["M9", 73.500, 449.6], ["M9", 73.500, 452.8], ["M9", 73.500, 456.0], ["M9", 73.500, 459.2], ["M9", 73.500, 462.4],
   ["M9", 67.500, 545.6], ["M9", 67.500, 548.8], ["M9", 67.500, 552.0], ["M9", 67.500, 555.2], ["M9", 67.500, 558.4],
   ["M9", 73.500, 545.6], ["M9", 73.500, 548.8], ["M9", 73.500, 552.0], ["M9", 73.500, 555.2], ["M9", 73.500, 558.4],
+  ["M9", 67.500, 641.6], ["M9", 67.500, 644.8], ["M9", 67.500, 648.0], ["M9", 67.500, 651.2], ["M9", 67.500, 654.4],
+  ["M9", 73.500, 641.6], ["M9", 73.500, 644.8], ["M9", 73.500, 648.0], ["M9", 73.500, 651.2], ["M9", 73.500, 654.4],
   ["M9", 115.500, 17.6], ["M9", 115.500, 20.8], ["M9", 115.500, 24.0], ["M9", 115.500, 27.2], ["M9", 115.500, 30.4],
   ["M9", 121.500, 17.6], ["M9", 121.500, 20.8], ["M9", 121.500, 24.0], ["M9", 121.500, 27.2], ["M9", 121.500, 30.4],
   ["M9", 115.500, 113.6], ["M9", 115.500, 116.8], ["M9", 115.500, 120.0], ["M9", 115.500, 123.2], ["M9", 115.500, 126.4],
@@ -131,6 +135,8 @@ sources.VDD = [
   ["M9", 121.500, 497.6], ["M9", 121.500, 500.8], ["M9", 121.500, 504.0], ["M9", 121.500, 507.2], ["M9", 121.500, 510.4],
   ["M9", 115.500, 593.6], ["M9", 115.500, 596.8], ["M9", 115.500, 600.0], ["M9", 115.500, 603.2], ["M9", 115.500, 606.4],
   ["M9", 121.500, 593.6], ["M9", 121.500, 596.8], ["M9", 121.500, 600.0], ["M9", 121.500, 603.2], ["M9", 121.500, 606.4],
+  ["M9", 115.500, 689.6], ["M9", 115.500, 692.8], ["M9", 115.500, 696.0], ["M9", 115.500, 699.2], ["M9", 115.500, 702.4],
+  ["M9", 121.500, 689.6], ["M9", 121.500, 692.8], ["M9", 121.500, 696.0], ["M9", 121.500, 699.2], ["M9", 121.500, 702.4],
   ["M9", 163.500, 65.6], ["M9", 163.500, 68.8], ["M9", 163.500, 72.0], ["M9", 163.500, 75.2], ["M9", 163.500, 78.4],
   ["M9", 169.500, 65.6], ["M9", 169.500, 68.8], ["M9", 169.500, 72.0], ["M9", 169.500, 75.2], ["M9", 169.500, 78.4],
   ["M9", 163.500, 161.6], ["M9", 163.500, 164.8], ["M9", 163.500, 168.0], ["M9", 163.500, 171.2], ["M9", 163.500, 174.4],
@@ -143,6 +149,8 @@ sources.VDD = [
   ["M9", 169.500, 449.6], ["M9", 169.500, 452.8], ["M9", 169.500, 456.0], ["M9", 169.500, 459.2], ["M9", 169.500, 462.4],
   ["M9", 163.500, 545.6], ["M9", 163.500, 548.8], ["M9", 163.500, 552.0], ["M9", 163.500, 555.2], ["M9", 163.500, 558.4],
   ["M9", 169.500, 545.6], ["M9", 169.500, 548.8], ["M9", 169.500, 552.0], ["M9", 169.500, 555.2], ["M9", 169.500, 558.4],
+  ["M9", 163.500, 641.6], ["M9", 163.500, 644.8], ["M9", 163.500, 648.0], ["M9", 163.500, 651.2], ["M9", 163.500, 654.4],
+  ["M9", 169.500, 641.6], ["M9", 169.500, 644.8], ["M9", 169.500, 648.0], ["M9", 169.500, 651.2], ["M9", 169.500, 654.4],
   ["M9", 211.500, 17.6], ["M9", 211.500, 20.8], ["M9", 211.500, 24.0], ["M9", 211.500, 27.2], ["M9", 211.500, 30.4],
   ["M9", 217.500, 17.6], ["M9", 217.500, 20.8], ["M9", 217.500, 24.0], ["M9", 217.500, 27.2], ["M9", 217.500, 30.4],
   ["M9", 211.500, 113.6], ["M9", 211.500, 116.8], ["M9", 211.500, 120.0], ["M9", 211.500, 123.2], ["M9", 211.500, 126.4],
@@ -157,6 +165,8 @@ sources.VDD = [
   ["M9", 217.500, 497.6], ["M9", 217.500, 500.8], ["M9", 217.500, 504.0], ["M9", 217.500, 507.2], ["M9", 217.500, 510.4],
   ["M9", 211.500, 593.6], ["M9", 211.500, 596.8], ["M9", 211.500, 600.0], ["M9", 211.500, 603.2], ["M9", 211.500, 606.4],
   ["M9", 217.500, 593.6], ["M9", 217.500, 596.8], ["M9", 217.500, 600.0], ["M9", 217.500, 603.2], ["M9", 217.500, 606.4],
+  ["M9", 211.500, 689.6], ["M9", 211.500, 692.8], ["M9", 211.500, 696.0], ["M9", 211.500, 699.2], ["M9", 211.500, 702.4],
+  ["M9", 217.500, 689.6], ["M9", 217.500, 692.8], ["M9", 217.500, 696.0], ["M9", 217.500, 699.2], ["M9", 217.500, 702.4],
   ["M9", 259.500, 65.6], ["M9", 259.500, 68.8], ["M9", 259.500, 72.0], ["M9", 259.500, 75.2], ["M9", 259.500, 78.4],
   ["M9", 265.500, 65.6], ["M9", 265.500, 68.8], ["M9", 265.500, 72.0], ["M9", 265.500, 75.2], ["M9", 265.500, 78.4],
   ["M9", 259.500, 161.6], ["M9", 259.500, 164.8], ["M9", 259.500, 168.0], ["M9", 259.500, 171.2], ["M9", 259.500, 174.4],
@@ -169,6 +179,8 @@ sources.VDD = [
   ["M9", 265.500, 449.6], ["M9", 265.500, 452.8], ["M9", 265.500, 456.0], ["M9", 265.500, 459.2], ["M9", 265.500, 462.4],
   ["M9", 259.500, 545.6], ["M9", 259.500, 548.8], ["M9", 259.500, 552.0], ["M9", 259.500, 555.2], ["M9", 259.500, 558.4],
   ["M9", 265.500, 545.6], ["M9", 265.500, 548.8], ["M9", 265.500, 552.0], ["M9", 265.500, 555.2], ["M9", 265.500, 558.4],
+  ["M9", 259.500, 641.6], ["M9", 259.500, 644.8], ["M9", 259.500, 648.0], ["M9", 259.500, 651.2], ["M9", 259.500, 654.4],
+  ["M9", 265.500, 641.6], ["M9", 265.500, 644.8], ["M9", 265.500, 648.0], ["M9", 265.500, 651.2], ["M9", 265.500, 654.4],
   ["M9", 307.500, 17.6], ["M9", 307.500, 20.8], ["M9", 307.500, 24.0], ["M9", 307.500, 27.2], ["M9", 307.500, 30.4],
   ["M9", 313.500, 17.6], ["M9", 313.500, 20.8], ["M9", 313.500, 24.0], ["M9", 313.500, 27.2], ["M9", 313.500, 30.4],
   ["M9", 307.500, 113.6], ["M9", 307.500, 116.8], ["M9", 307.500, 120.0], ["M9", 307.500, 123.2], ["M9", 307.500, 126.4],
@@ -183,6 +195,22 @@ sources.VDD = [
   ["M9", 313.500, 497.6], ["M9", 313.500, 500.8], ["M9", 313.500, 504.0], ["M9", 313.500, 507.2], ["M9", 313.500, 510.4],
   ["M9", 307.500, 593.6], ["M9", 307.500, 596.8], ["M9", 307.500, 600.0], ["M9", 307.500, 603.2], ["M9", 307.500, 606.4],
   ["M9", 313.500, 593.6], ["M9", 313.500, 596.8], ["M9", 313.500, 600.0], ["M9", 313.500, 603.2], ["M9", 313.500, 606.4],
+  ["M9", 307.500, 689.6], ["M9", 307.500, 692.8], ["M9", 307.500, 696.0], ["M9", 307.500, 699.2], ["M9", 307.500, 702.4],
+  ["M9", 313.500, 689.6], ["M9", 313.500, 692.8], ["M9", 313.500, 696.0], ["M9", 313.500, 699.2], ["M9", 313.500, 702.4],
+  ["M9", 355.500, 65.6], ["M9", 355.500, 68.8], ["M9", 355.500, 72.0], ["M9", 355.500, 75.2], ["M9", 355.500, 78.4],
+  ["M9", 361.500, 65.6], ["M9", 361.500, 68.8], ["M9", 361.500, 72.0], ["M9", 361.500, 75.2], ["M9", 361.500, 78.4],
+  ["M9", 355.500, 161.6], ["M9", 355.500, 164.8], ["M9", 355.500, 168.0], ["M9", 355.500, 171.2], ["M9", 355.500, 174.4],
+  ["M9", 361.500, 161.6], ["M9", 361.500, 164.8], ["M9", 361.500, 168.0], ["M9", 361.500, 171.2], ["M9", 361.500, 174.4],
+  ["M9", 355.500, 257.6], ["M9", 355.500, 260.8], ["M9", 355.500, 264.0], ["M9", 355.500, 267.2], ["M9", 355.500, 270.4],
+  ["M9", 361.500, 257.6], ["M9", 361.500, 260.8], ["M9", 361.500, 264.0], ["M9", 361.500, 267.2], ["M9", 361.500, 270.4],
+  ["M9", 355.500, 353.6], ["M9", 355.500, 356.8], ["M9", 355.500, 360.0], ["M9", 355.500, 363.2], ["M9", 355.500, 366.4],
+  ["M9", 361.500, 353.6], ["M9", 361.500, 356.8], ["M9", 361.500, 360.0], ["M9", 361.500, 363.2], ["M9", 361.500, 366.4],
+  ["M9", 355.500, 449.6], ["M9", 355.500, 452.8], ["M9", 355.500, 456.0], ["M9", 355.500, 459.2], ["M9", 355.500, 462.4],
+  ["M9", 361.500, 449.6], ["M9", 361.500, 452.8], ["M9", 361.500, 456.0], ["M9", 361.500, 459.2], ["M9", 361.500, 462.4],
+  ["M9", 355.500, 545.6], ["M9", 355.500, 548.8], ["M9", 355.500, 552.0], ["M9", 355.500, 555.2], ["M9", 355.500, 558.4],
+  ["M9", 361.500, 545.6], ["M9", 361.500, 548.8], ["M9", 361.500, 552.0], ["M9", 361.500, 555.2], ["M9", 361.500, 558.4],
+  ["M9", 355.500, 641.6], ["M9", 355.500, 644.8], ["M9", 355.500, 648.0], ["M9", 355.500, 651.2], ["M9", 355.500, 654.4],
+  ["M9", 361.500, 641.6], ["M9", 361.500, 644.8], ["M9", 361.500, 648.0], ["M9", 361.500, 651.2], ["M9", 361.500, 654.4],
 ]
 sources.VSS = [
   ["M9", 22.500, 65.6], ["M9", 22.500, 68.8], ["M9", 22.500, 72.0], ["M9", 22.500, 75.2], ["M9", 22.500, 78.4],
@@ -197,6 +225,8 @@ sources.VSS = [
   ["M9", 28.500, 449.6], ["M9", 28.500, 452.8], ["M9", 28.500, 456.0], ["M9", 28.500, 459.2], ["M9", 28.500, 462.4],
   ["M9", 22.500, 545.6], ["M9", 22.500, 548.8], ["M9", 22.500, 552.0], ["M9", 22.500, 555.2], ["M9", 22.500, 558.4],
   ["M9", 28.500, 545.6], ["M9", 28.500, 548.8], ["M9", 28.500, 552.0], ["M9", 28.500, 555.2], ["M9", 28.500, 558.4],
+  ["M9", 22.500, 641.6], ["M9", 22.500, 644.8], ["M9", 22.500, 648.0], ["M9", 22.500, 651.2], ["M9", 22.500, 654.4],
+  ["M9", 28.500, 641.6], ["M9", 28.500, 644.8], ["M9", 28.500, 648.0], ["M9", 28.500, 651.2], ["M9", 28.500, 654.4],
   ["M9", 70.500, 17.6], ["M9", 70.500, 20.8], ["M9", 70.500, 24.0], ["M9", 70.500, 27.2], ["M9", 70.500, 30.4],
   ["M9", 76.500, 17.6], ["M9", 76.500, 20.8], ["M9", 76.500, 24.0], ["M9", 76.500, 27.2], ["M9", 76.500, 30.4],
   ["M9", 70.500, 113.6], ["M9", 70.500, 116.8], ["M9", 70.500, 120.0], ["M9", 70.500, 123.2], ["M9", 70.500, 126.4],
@@ -211,6 +241,8 @@ sources.VSS = [
   ["M9", 76.500, 497.6], ["M9", 76.500, 500.8], ["M9", 76.500, 504.0], ["M9", 76.500, 507.2], ["M9", 76.500, 510.4],
   ["M9", 70.500, 593.6], ["M9", 70.500, 596.8], ["M9", 70.500, 600.0], ["M9", 70.500, 603.2], ["M9", 70.500, 606.4],
   ["M9", 76.500, 593.6], ["M9", 76.500, 596.8], ["M9", 76.500, 600.0], ["M9", 76.500, 603.2], ["M9", 76.500, 606.4],
+  ["M9", 70.500, 689.6], ["M9", 70.500, 692.8], ["M9", 70.500, 696.0], ["M9", 70.500, 699.2], ["M9", 70.500, 702.4],
+  ["M9", 76.500, 689.6], ["M9", 76.500, 692.8], ["M9", 76.500, 696.0], ["M9", 76.500, 699.2], ["M9", 76.500, 702.4],
   ["M9", 118.500, 65.6], ["M9", 118.500, 68.8], ["M9", 118.500, 72.0], ["M9", 118.500, 75.2], ["M9", 118.500, 78.4],
   ["M9", 124.500, 65.6], ["M9", 124.500, 68.8], ["M9", 124.500, 72.0], ["M9", 124.500, 75.2], ["M9", 124.500, 78.4],
   ["M9", 118.500, 161.6], ["M9", 118.500, 164.8], ["M9", 118.500, 168.0], ["M9", 118.500, 171.2], ["M9", 118.500, 174.4],
@@ -223,6 +255,8 @@ sources.VSS = [
   ["M9", 124.500, 449.6], ["M9", 124.500, 452.8], ["M9", 124.500, 456.0], ["M9", 124.500, 459.2], ["M9", 124.500, 462.4],
   ["M9", 118.500, 545.6], ["M9", 118.500, 548.8], ["M9", 118.500, 552.0], ["M9", 118.500, 555.2], ["M9", 118.500, 558.4],
   ["M9", 124.500, 545.6], ["M9", 124.500, 548.8], ["M9", 124.500, 552.0], ["M9", 124.500, 555.2], ["M9", 124.500, 558.4],
+  ["M9", 118.500, 641.6], ["M9", 118.500, 644.8], ["M9", 118.500, 648.0], ["M9", 118.500, 651.2], ["M9", 118.500, 654.4],
+  ["M9", 124.500, 641.6], ["M9", 124.500, 644.8], ["M9", 124.500, 648.0], ["M9", 124.500, 651.2], ["M9", 124.500, 654.4],
   ["M9", 166.500, 17.6], ["M9", 166.500, 20.8], ["M9", 166.500, 24.0], ["M9", 166.500, 27.2], ["M9", 166.500, 30.4],
   ["M9", 172.500, 17.6], ["M9", 172.500, 20.8], ["M9", 172.500, 24.0], ["M9", 172.500, 27.2], ["M9", 172.500, 30.4],
   ["M9", 166.500, 113.6], ["M9", 166.500, 116.8], ["M9", 166.500, 120.0], ["M9", 166.500, 123.2], ["M9", 166.500, 126.4],
@@ -237,6 +271,8 @@ sources.VSS = [
   ["M9", 172.500, 497.6], ["M9", 172.500, 500.8], ["M9", 172.500, 504.0], ["M9", 172.500, 507.2], ["M9", 172.500, 510.4],
   ["M9", 166.500, 593.6], ["M9", 166.500, 596.8], ["M9", 166.500, 600.0], ["M9", 166.500, 603.2], ["M9", 166.500, 606.4],
   ["M9", 172.500, 593.6], ["M9", 172.500, 596.8], ["M9", 172.500, 600.0], ["M9", 172.500, 603.2], ["M9", 172.500, 606.4],
+  ["M9", 166.500, 689.6], ["M9", 166.500, 692.8], ["M9", 166.500, 696.0], ["M9", 166.500, 699.2], ["M9", 166.500, 702.4],
+  ["M9", 172.500, 689.6], ["M9", 172.500, 692.8], ["M9", 172.500, 696.0], ["M9", 172.500, 699.2], ["M9", 172.500, 702.4],
   ["M9", 214.500, 65.6], ["M9", 214.500, 68.8], ["M9", 214.500, 72.0], ["M9", 214.500, 75.2], ["M9", 214.500, 78.4],
   ["M9", 220.500, 65.6], ["M9", 220.500, 68.8], ["M9", 220.500, 72.0], ["M9", 220.500, 75.2], ["M9", 220.500, 78.4],
   ["M9", 214.500, 161.6], ["M9", 214.500, 164.8], ["M9", 214.500, 168.0], ["M9", 214.500, 171.2], ["M9", 214.500, 174.4],
@@ -249,6 +285,8 @@ sources.VSS = [
   ["M9", 220.500, 449.6], ["M9", 220.500, 452.8], ["M9", 220.500, 456.0], ["M9", 220.500, 459.2], ["M9", 220.500, 462.4],
   ["M9", 214.500, 545.6], ["M9", 214.500, 548.8], ["M9", 214.500, 552.0], ["M9", 214.500, 555.2], ["M9", 214.500, 558.4],
   ["M9", 220.500, 545.6], ["M9", 220.500, 548.8], ["M9", 220.500, 552.0], ["M9", 220.500, 555.2], ["M9", 220.500, 558.4],
+  ["M9", 214.500, 641.6], ["M9", 214.500, 644.8], ["M9", 214.500, 648.0], ["M9", 214.500, 651.2], ["M9", 214.500, 654.4],
+  ["M9", 220.500, 641.6], ["M9", 220.500, 644.8], ["M9", 220.500, 648.0], ["M9", 220.500, 651.2], ["M9", 220.500, 654.4],
   ["M9", 262.500, 17.6], ["M9", 262.500, 20.8], ["M9", 262.500, 24.0], ["M9", 262.500, 27.2], ["M9", 262.500, 30.4],
   ["M9", 268.500, 17.6], ["M9", 268.500, 20.8], ["M9", 268.500, 24.0], ["M9", 268.500, 27.2], ["M9", 268.500, 30.4],
   ["M9", 262.500, 113.6], ["M9", 262.500, 116.8], ["M9", 262.500, 120.0], ["M9", 262.500, 123.2], ["M9", 262.500, 126.4],
@@ -263,6 +301,8 @@ sources.VSS = [
   ["M9", 268.500, 497.6], ["M9", 268.500, 500.8], ["M9", 268.500, 504.0], ["M9", 268.500, 507.2], ["M9", 268.500, 510.4],
   ["M9", 262.500, 593.6], ["M9", 262.500, 596.8], ["M9", 262.500, 600.0], ["M9", 262.500, 603.2], ["M9", 262.500, 606.4],
   ["M9", 268.500, 593.6], ["M9", 268.500, 596.8], ["M9", 268.500, 600.0], ["M9", 268.500, 603.2], ["M9", 268.500, 606.4],
+  ["M9", 262.500, 689.6], ["M9", 262.500, 692.8], ["M9", 262.500, 696.0], ["M9", 262.500, 699.2], ["M9", 262.500, 702.4],
+  ["M9", 268.500, 689.6], ["M9", 268.500, 692.8], ["M9", 268.500, 696.0], ["M9", 268.500, 699.2], ["M9", 268.500, 702.4],
   ["M9", 310.500, 65.6], ["M9", 310.500, 68.8], ["M9", 310.500, 72.0], ["M9", 310.500, 75.2], ["M9", 310.500, 78.4],
   ["M9", 316.500, 65.6], ["M9", 316.500, 68.8], ["M9", 316.500, 72.0], ["M9", 316.500, 75.2], ["M9", 316.500, 78.4],
   ["M9", 310.500, 161.6], ["M9", 310.500, 164.8], ["M9", 310.500, 168.0], ["M9", 310.500, 171.2], ["M9", 310.500, 174.4],
@@ -275,4 +315,22 @@ sources.VSS = [
   ["M9", 316.500, 449.6], ["M9", 316.500, 452.8], ["M9", 316.500, 456.0], ["M9", 316.500, 459.2], ["M9", 316.500, 462.4],
   ["M9", 310.500, 545.6], ["M9", 310.500, 548.8], ["M9", 310.500, 552.0], ["M9", 310.500, 555.2], ["M9", 310.500, 558.4],
   ["M9", 316.500, 545.6], ["M9", 316.500, 548.8], ["M9", 316.500, 552.0], ["M9", 316.500, 555.2], ["M9", 316.500, 558.4],
+  ["M9", 310.500, 641.6], ["M9", 310.500, 644.8], ["M9", 310.500, 648.0], ["M9", 310.500, 651.2], ["M9", 310.500, 654.4],
+  ["M9", 316.500, 641.6], ["M9", 316.500, 644.8], ["M9", 316.500, 648.0], ["M9", 316.500, 651.2], ["M9", 316.500, 654.4],
+  ["M9", 358.500, 17.6], ["M9", 358.500, 20.8], ["M9", 358.500, 24.0], ["M9", 358.500, 27.2], ["M9", 358.500, 30.4],
+  ["M9", 364.500, 17.6], ["M9", 364.500, 20.8], ["M9", 364.500, 24.0], ["M9", 364.500, 27.2], ["M9", 364.500, 30.4],
+  ["M9", 358.500, 113.6], ["M9", 358.500, 116.8], ["M9", 358.500, 120.0], ["M9", 358.500, 123.2], ["M9", 358.500, 126.4],
+  ["M9", 364.500, 113.6], ["M9", 364.500, 116.8], ["M9", 364.500, 120.0], ["M9", 364.500, 123.2], ["M9", 364.500, 126.4],
+  ["M9", 358.500, 209.6], ["M9", 358.500, 212.8], ["M9", 358.500, 216.0], ["M9", 358.500, 219.2], ["M9", 358.500, 222.4],
+  ["M9", 364.500, 209.6], ["M9", 364.500, 212.8], ["M9", 364.500, 216.0], ["M9", 364.500, 219.2], ["M9", 364.500, 222.4],
+  ["M9", 358.500, 305.6], ["M9", 358.500, 308.8], ["M9", 358.500, 312.0], ["M9", 358.500, 315.2], ["M9", 358.500, 318.4],
+  ["M9", 364.500, 305.6], ["M9", 364.500, 308.8], ["M9", 364.500, 312.0], ["M9", 364.500, 315.2], ["M9", 364.500, 318.4],
+  ["M9", 358.500, 401.6], ["M9", 358.500, 404.8], ["M9", 358.500, 408.0], ["M9", 358.500, 411.2], ["M9", 358.500, 414.4],
+  ["M9", 364.500, 401.6], ["M9", 364.500, 404.8], ["M9", 364.500, 408.0], ["M9", 364.500, 411.2], ["M9", 364.500, 414.4],
+  ["M9", 358.500, 497.6], ["M9", 358.500, 500.8], ["M9", 358.500, 504.0], ["M9", 358.500, 507.2], ["M9", 358.500, 510.4],
+  ["M9", 364.500, 497.6], ["M9", 364.500, 500.8], ["M9", 364.500, 504.0], ["M9", 364.500, 507.2], ["M9", 364.500, 510.4],
+  ["M9", 358.500, 593.6], ["M9", 358.500, 596.8], ["M9", 358.500, 600.0], ["M9", 358.500, 603.2], ["M9", 358.500, 606.4],
+  ["M9", 364.500, 593.6], ["M9", 364.500, 596.8], ["M9", 364.500, 600.0], ["M9", 364.500, 603.2], ["M9", 364.500, 606.4],
+  ["M9", 358.500, 689.6], ["M9", 358.500, 692.8], ["M9", 358.500, 696.0], ["M9", 358.500, 699.2], ["M9", 358.500, 702.4],
+  ["M9", 364.500, 689.6], ["M9", 364.500, 692.8], ["M9", 364.500, 696.0], ["M9", 364.500, 699.2], ["M9", 364.500, 702.4],
 ]

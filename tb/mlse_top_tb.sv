@@ -17,6 +17,7 @@ module mlse_top_tb;
   localparam int STATUS_LIMIT = 16;
   localparam logic [15:0] STATUS_DEFAULT = 16'h1002;
   localparam int LONG_RESET_RING_CYCLES = 30;
+  localparam int RING_PROBE_CYCLES = 30;
 
   // LLR calibration: bins of 4 in |LLR|, and the bits that a bin needs to be judged
   localparam int BINS = 8;
@@ -883,17 +884,48 @@ module mlse_top_tb;
     batch_run();
   endtask
 
+  // STATUS of every tile once the stops have left the ring reset behind for
+  // STATUS_LIMIT ring cycles. The pin rose at this falling ring_clk edge, so
+  // the stops act on the reset until ring cycle ring_cycle + 3.
+  task automatic status_after_ring_reset(input int rise);
+    int unsigned released;
+
+    released = ring_cycle + 4;
+    while (ring_cycle + 1 < released + STATUS_LIMIT) begin
+      @(negedge ring_clk);
+    end
+    for (int p = 0; p < 8; p++) begin
+      batch_read($sformatf("STATUS of tile %0d %0d ring cycles after the ring reset ending in cycle %0d", p,
+                           STATUS_LIMIT, rise), p + 1, 1, status_for(p));
+    end
+    batch_run();
+  endtask
+
+  function automatic real ring_cycles_between(input int first, input int last);
+    return (last - first) * period_ns / RING_PERIOD_NS;
+  endfunction
+
   task automatic script_ring_reset();
     int falls [$];
     int rises [$];
     logic [27:0] word;
     bit caught;
+    bit probe_follows;
+    bit probe;
 
     find_ring_resets(falls, rises);
 
     foreach (falls[i]) begin
+      // A short reset that follows a long one closely is a probe of the
+      // status handshake, after which only the tiles' STATUS is read.
+      probe_follows = i + 1 < falls.size() && ring_cycles_between(rises[i], falls[i + 1]) < RING_PROBE_CYCLES;
+      probe = i > 0 && ring_cycles_between(rises[i - 1], falls[i]) < RING_PROBE_CYCLES;
       await_ring_reset(falls[i], rises[i], 4, caught);
-      if (!caught) begin
+      if (!caught || probe_follows) begin
+        continue;
+      end
+      if (probe) begin
+        status_after_ring_reset(rises[i]);
         continue;
       end
 

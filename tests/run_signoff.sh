@@ -7,7 +7,7 @@
 # and builds the hand-off views from those runs.
 #
 # Cores: the tile's flow takes eight threads; once it is built, its sign-off
-# runs on cores 0-7 beside the top's flow (cores 8-11, TOP_CPUS). The top's
+# runs on cores 0-7 beside the top's flow (cores 8-13, TOP_CPUS). The top's
 # recorded run takes cores 0-7 and its release run, started once the recorded
 # run's mutant proofs are done, cores 8-14; the own checks follow the
 # recorded run on cores 0-7.

@@ -5,9 +5,9 @@ include flow/mlse_top/sources.mk
 TILE_VIEWS ?= build/mlse_tile/views
 top_views := $(TILE_VIEWS)
 top_tile_views := $(addprefix $(top_views)/mlse_tile.,lef slow.lib typical.lib fast.lib)
-TOP_CPUS ?= 8-11
+TOP_CPUS ?= 8-13
 top_pinning := taskset -c $(TOP_CPUS)
-top_cores := 4
+top_cores := 6
 
 top_synth_inputs := $(mlse_top_sources) flow/lib/clock_gate.v flow/mlse_top/clock_mux.v flow/mlse_top/sources.mk \
   flow/mlse_top/keep_copies.tcl flow/lib/scan.tcl flow/mlse_top/swap.tcl flow/mlse_top/flow.sdc constraints/mlse_top.func.sdc $(top_tile_views)

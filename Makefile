@@ -104,7 +104,7 @@ $(call stamps,mlse_tile)/final.done: $(call stamps,mlse_tile)/route.done
 
 # one Liberty view a corner, each from a session with that corner alone
 tile_views := build/mlse_tile/views
-$(call stamps,mlse_tile)/views.done: $(call stamps,mlse_tile)/final.done flow/mlse_tile/views.tcl \
+$(call stamps,mlse_tile)/views.done: $(call stamps,mlse_tile)/eco.done flow/mlse_tile/views.tcl \
   constraints/mlse_tile.func.sdc constraints/mlse_tile.shift.sdc
 	mkdir -p $(tile_views)
 	for corner in slow typical fast; do \
@@ -112,9 +112,9 @@ $(call stamps,mlse_tile)/views.done: $(call stamps,mlse_tile)/final.done flow/ml
 	    openroad -no_init -exit -no_splash -threads $(NUM_CORES) flow/mlse_tile/views.tcl \
 	    > $(tile_views)/$$corner.log || exit 1; \
 	done
-	cp build/mlse_tile/results/6_final.gds $(tile_views)/mlse_tile.gds
-	cp build/mlse_tile/results/6_final.v $(tile_views)/mlse_tile.v
-	cp build/mlse_tile/results/6_final.spef $(tile_views)/mlse_tile.spef
+	cp build/mlse_tile/eco/results/6_final.gds $(tile_views)/mlse_tile.gds
+	cp build/mlse_tile/eco/results/6_final.v $(tile_views)/mlse_tile.v
+	cp build/mlse_tile/eco/results/6_final.spef $(tile_views)/mlse_tile.spef
 	cp constraints/mlse_tile.func.sdc constraints/mlse_tile.shift.sdc $(tile_views)/
 	touch $@
 
@@ -155,14 +155,14 @@ tile-picture: tile-place
 
 # the same pictures and targets on the routed tile
 .PHONY: tile-final-picture tile-check-final
-tile-final-picture: tile-final
-	PICTURE_DATABASE=build/mlse_tile/results/6_final.odb PICTURE_BOXES=build/mlse_tile/reports/final_boxes.txt \
+tile-final-picture: tile-eco
+	PICTURE_DATABASE=build/mlse_tile/eco/results/6_final.odb PICTURE_BOXES=build/mlse_tile/reports/final_boxes.txt \
 	  openroad -no_init -exit -no_splash flow/lib/picture.tcl
 	$(PYTHON_EXE) flow/lib/picture.py build/mlse_tile/reports/final_boxes.txt build/mlse_tile/reports/final.png \
 	  "frontend branch_metrics acs window llr ring"
 
-tile-check-final: tile-final
-	CHECK_DATABASE=build/mlse_tile/results/6_final.odb CHECK_LEVEL=tile \
+tile-check-final: tile-eco
+	CHECK_DATABASE=build/mlse_tile/eco/results/6_final.odb CHECK_LEVEL=tile \
 	  openroad -no_init -exit -no_splash -threads 1 flow/check_floorplan.tcl
 
 tile-early: tile-place

@@ -3,8 +3,8 @@ design = "designs/mlse_tile.json"
 
 [files]
 synth = "build/mlse_tile/results/1_2_yosys.v"
-odb = "build/mlse_tile/results/6_final.odb"
-gds = "build/mlse_tile/results/6_final.gds"
+odb = "build/mlse_tile/eco/results/6_final.odb"
+gds = "build/mlse_tile/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ gds = "build/mlse_top/eco/results/6_final.gds"
 [[macro]]
 name = "mlse_tile"
 lef = "$tile_views/mlse_tile.lef"
-gds = "build/mlse_tile/results/6_final.gds"
+gds = "$tile_views/mlse_tile.gds"
 lib = { slow = "$tile_views/mlse_tile.slow.lib", typical = "$tile_views/mlse_tile.typical.lib", fast = "$tile_views/mlse_tile.fast.lib" }
 
 [[mode]]

@@ -8,8 +8,8 @@ foreach vt {LVT SLVT} {
     }
   }
 }
-read_db build/mlse_tile/results/6_final.odb
-read_spef build/mlse_tile/results/6_final.spef
+read_db build/mlse_tile/eco/results/6_final.odb
+read_spef build/mlse_tile/eco/results/6_final.spef
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the view is written without drivers; scan_en is left free, so that the

@@ -72,7 +72,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/mlse_top/route_repair.tcl
 # the platform gives M8 and M9 no resistance, which stops the final drop analysis
 export PRE_FINAL_REPORT_TCL = flow/mlse_top/layer_rc.tcl
-TILE_GDS := build/mlse_tile/results/6_final.gds
+TILE_GDS := build/mlse_tile/eco/results/6_final.gds
 ifneq ($(wildcard $(TILE_GDS)),)
 export ADDITIONAL_GDS = $(TILE_GDS)
 else

@@ -144,8 +144,8 @@ top-clock-report: $(call stamps,mlse_top)/eco.done
 # tree's cells and the trunk and H-tree
 top_picture_groups := frontend branch_metrics acs window llr ring samples bank loader packer logic clock trunk
 .PHONY: top-die-picture
-top-die-picture: $(call stamps,mlse_top)/eco.done $(call stamps,mlse_tile)/final.done
-	PICTURE_DATABASE=build/mlse_tile/results/6_final.odb PICTURE_BOXES=build/mlse_tile/reports/final_boxes.txt \
+top-die-picture: $(call stamps,mlse_top)/eco.done $(call stamps,mlse_tile)/eco.done
+	PICTURE_DATABASE=build/mlse_tile/eco/results/6_final.odb PICTURE_BOXES=build/mlse_tile/reports/final_boxes.txt \
 	  $(top_pinning) openroad -no_init -exit -no_splash flow/lib/picture.tcl
 	PICTURE_DATABASE=build/mlse_top/eco/results/6_final.odb PICTURE_BOXES=build/mlse_top/reports/die_boxes.txt \
 	  $(top_pinning) openroad -no_init -exit -no_splash flow/mlse_top/die_picture.tcl

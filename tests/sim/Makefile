@@ -5,7 +5,7 @@ PYTHON ?= python3
 export TMPDIR := /tmp
 
 # final databases by default; a placed database or a netlist can stand in
-TILE_ODB ?= build/mlse_tile/results/6_final.odb
+TILE_ODB ?= build/mlse_tile/eco/results/6_final.odb
 TOP_ODB ?= build/mlse_top/eco/results/6_final.odb
 TILE_NETLIST ?= $(SIM_OUT)/tile/$(notdir $(basename $(TILE_ODB))).v
 TOP_NETLIST ?= $(SIM_OUT)/top/$(notdir $(basename $(TOP_ODB))).v

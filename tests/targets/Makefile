@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 export FLOW_HOME TARGET_OUT
 
 # final databases, and the sign-off runs whose netlists, parasitics and ir reports are read
-TILE_ODB ?= build/mlse_tile/results/6_final.odb
+TILE_ODB ?= build/mlse_tile/eco/results/6_final.odb
 TOP_ODB ?= build/mlse_top/eco/results/6_final.odb
 TILE_RUN ?= build/tile_route/signoff_full
 TOP_RUN ?= build/top_route/signoff_full

@@ -26,17 +26,17 @@ Levels and clocks
      - Layers
    * - tile
      - ``mlse_tile``
-     - 76,170 placed instances
+     - 101,741 placed instances
      - M1 to M6, power pins on M6
    * - top
      - ``mlse_top``
-     - 7,725 placed instances of its own
+     - 11,789 placed instances of its own
      - M1 to M7 signals, M8 and M9 power only
 
 The tile is hardened once and placed eight times. Instances are counted as
-sign-off's placed cells, without fill, tap or decap cells. The tile's size is
-that of the signed-off tile (run record *Tile second route*) and the top's
-that of its run 4 (run record *Top second route*). Sizes_ gives both by unit.
+placed cells, without fill, tap or decap cells, in the databases of the run
+record *Wanted competitors* after each level's ECO stage. Sizes_ gives both
+by unit.
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +62,25 @@ ring domain from ``clk``, so in ``shift`` every scan chain shifts on the
 Sizes
 -----
 
-The tile's size follows from the branch-metric array. Each of its 256 axis
-terms takes a subtraction, a clamp and a square lookup, about 115 cells on
-ASAP7, and the array holds 40,828 of the tile's 73,399 synthesized cells at a
-window depth of 12. Depths from 12 to 24 add about 780 cells a stage (run
-record *Trial synthesis*), so no accepted depth comes near the first estimate
-of 27,000 instances, and the depth is set to 12.
+The tile's size follows from the branch-metric array and the survivor
+window. Each of the 256 axis terms of the branch-metric array takes a
+subtraction, a clamp and a square lookup, about 115 cells on ASAP7, and the
+array holds 40,828 of the tile's 97,121 synthesized cells at a window depth of
+12. The wanted competitors take about 7,000 cells in the add-compare-select
+array (the registered metrics and branch metrics and 64 candidate
+differences) and about 16,000 in the window (16 adder and minimum trees and
+ten stages of competitors). Each stage beyond 12 adds about 780 cells
+(run record *Trial synthesis*, before the competitors) and 96 competitor
+flops, so no accepted depth comes near the first estimate of 27,000
+instances, and the depth is set to 12.
 
 Placement removes the buffers that synthesis leaves between flops and adds
 buffers at the ports and wherever repair needs them. The clock tree step adds
 the tree and the hold buffers. A buffer that repair inserts inside a unit
 carries the unit's name and is counted with it. The tile's figures are
-counted by instance name in the synthesized, placed and final databases of
-the signed-off tile.
+counted by instance name in the synthesized and placed databases and the
+database after the tile's ECO stage, of the run record *Wanted competitors*.
+The ECO stage adds most of the hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -86,27 +92,27 @@ the signed-off tile.
    * - ``frontend`` (``proj_frontend``)
      - 4,634
      - 4,318
-     - 4,338
+     - 4,351
    * - ``branch_metrics`` (``bm_array``)
      - 40,828
-     - 38,948
-     - 38,988
+     - 38,979
+     - 39,067
    * - ``acs`` (``acs_array``)
-     - 16,509
-     - 15,736
-     - 15,801
+     - 23,606
+     - 22,529
+     - 22,554
    * - ``window`` (``sova_window``)
-     - 8,060
-     - 7,512
-     - 7,512
+     - 24,414
+     - 23,521
+     - 23,527
    * - ``llr`` (``llr_former``)
-     - 2,945
-     - 2,799
-     - 2,800
+     - 3,198
+     - 3,041
+     - 3,041
    * - ``ring`` (``ring_stop``)
-     - 265
-     - 256
-     - 257
+     - 283
+     - 274
+     - 282
    * - port registers of ``mlse_tile``
      - 158
      - 155
@@ -117,97 +123,70 @@ the signed-off tile.
      - 173
    * - repair buffers between units
      -
-     - 513
-     - 513
+     - 1,011
+     - 1,012
    * - clock tree
      -
      -
-     - 941
+     - 1,167
    * - hold buffers
      -
      -
-     - 4,692
+     - 6,412
    * - total
-     - 73,399
-     - 70,410
-     - 76,170
+     - 97,121
+     - 94,001
+     - 101,741
 
 The top's synthesis flattens its own logic, so only the flops, the clock
 gates and the two cells of the test clock mux keep the name of their module,
 and the rest of the logic of all modules is counted as one. No report splits
-it by module. Run 5 of the top reused the synthesis and
-placement of run 4 and rebuilt the clock tree with hold repaired at 30 ps of
-margin, which added the hold buffers in its last column. The top's own logic
-is 4,264 cells after synthesis, against the first estimate of 12,000.
+it by module. The routed figures are those of the top after its ECO stage in
+the run record *Wanted competitors*, counted by instance name. The top's own
+logic is 4,264 cells after synthesis, against the first estimate of 12,000.
 
 .. list-table::
    :header-rows: 1
 
    * - Top module
      - Synthesized
-     - Placed
-     - Routed, run 4
-     - Routed, run 5
+     - Routed
    * - ``samples`` (``sample_distribution``)
-     - 265
-     - 265
      - 265
      - 265
    * - ``loader`` (``coef_loader``)
      - 75
      - 75
-     - 75
-     - 75
    * - ``bank`` (``coef_bank``)
-     - 574
-     - 574
      - 574
      - 574
    * - ``packer`` (``llr_packer``)
      - 489
      - 489
-     - 489
-     - 489
    * - ``core_reset`` and ``ring_reset`` (``reset_distribution``)
-     - 22
-     - 22
      - 22
      - 22
    * - ``test_clock_mux`` (``clock_mux``)
      - 2
      - 2
-     - 2
-     - 2
    * - other logic of every module
      - 2,837
      - 2,627
-     - 2,627
-     - 2,627
    * - port buffers
      -
-     - 455
-     - 455
-     - 455
+     - 454
    * - repair buffers
      -
-     - 969
-     - 1,316
-     - 1,468
+     - 3,273
    * - clock tree
      -
-     -
-     - 539
-     - 561
+     - 693
    * - hold buffers
      -
-     -
-     - 1,361
-     - 3,099
+     - 3,315
    * - total
      - 4,264
-     - 5,478
-     - 7,725
-     - 9,637
+     - 11,789
 
 Signal model
 ============

@@ -6,50 +6,35 @@ Linz-MLSE is the joint two-carrier MLSE detector of the gateway receiver.
 Each of its eight tiles separates a QPSK wanted carrier from an overlapping
 8PSK interferer at one joint symbol per cycle of an 850 MHz clock, and the
 top packs their 6-bit LLRs onto two valid-only streams for the wanted and
-interferer decoders. It is delivered as one hard block, ``mlse_top``, of
-336 x 624 um in ASAP7, which contains eight copies of the hardened tile
-``mlse_tile``. The delivered database is top run 7, which is top run 6 after
-the ECO stage (``make top-eco``), and its tile is that of the run record
-*Tile: delay ahead of the early gates*. Top runs 6 and 7 are described in the
-run record *Top third route*, and top runs 4 and 5, which some comparisons
-below still quote, in *Top second route*. Top run 7 passes sign-off
-(SIGNOFF PASS), on a tile that passes its own, and every check of
-``tests/targets`` passes on it. One part of the plan's clock budget is still
-missed and stays on the pending list, as Open items describes. Every figure
-below names the run that measured it.
+interferer decoders. Each wanted LLR is limited by the best competing path
+through another interferer label, and every LLR is rounded half away from
+zero, as the detector specification gives them (sections Add-compare-select
+and Symbol decision and LLRs).
 
-Release 1.0 is commit aa6ef10. Its release run rebuilt both levels from a
-clean checkout and gave the same figures as the tile above and top run 7 in
-sign-off, in the own checks and in the ECO stage's lines (run record
-*Release 1.0*), so the figures of top run 7 below are also the release's.
-The hand-off views of release 1.0 were built from its ``--release`` sign-off
-runs.
+The block is one hard macro, ``mlse_top``, of 384 x 720 um in ASAP7. It
+contains eight copies of the hardened tile ``mlse_tile``, every copy R0, in
+an array of two columns and four rows with 8.64 um channels between them.
+The tile is 164.16 um square. Its synthesized netlist has 97,121 cells and
+11,829 um2 of cell area, which grows by about 1.10 with scan, the clock tree
+and repair, so 54% routed utilization needs a core of 155.2 um a side. With a
+1.08 um margin on each side the outline rounds up to 19 steps of 8.64 um. Two
+tile columns and a channel between the 24 um west strip and the 16 um east
+strip give 377 um, and four tile rows and three channels between the 12 um
+south and 6 um north margins give 700.56 um, both rounded up to the 48 um bump
+pitch.
 
-Release 1.1 rounds each LLR half away from zero, as the specification's
-section on symbol decision and LLRs gives it, and is otherwise release 1.0.
-It is made as an ECO on release 1.0's routed databases, so ports, pin
-positions, outlines, latency, scan chains and the top's own database do not
-change. Release 1.0 has no spare cells, so the ECO removes 2,215 cells from
-each tile and adds 2,512 new ones, and the changed and new nets take new
-wires. Inside each of the eight tile outlines every layer from the cell
-rows up to M6 can therefore differ from release 1.0, while the top's own
-cells, its wires and power grid outside the tiles, M7 to M9 and the bumps do
-not. Masks of release 1.0 cannot be reused over the tile area. Release 1.1
-is not built to sign-off yet, and the figures in these notes are release
-1.0's.
-
-The SDC files of the hand-off of release 1.1 are plain SDC that OpenSTA
-reads without the sign-off tool installed (``flow/lib/plain_sdc.tcl``). Each
-states the reference pins of the port budgets as sign-off chose them on the
-signed-off layout at SS.
+Both levels are built from the RTL, and the figures below are those of the
+run record *Wanted competitors*. The tile was routed to 50.7% utilization,
+because the growth after synthesis came out below the 1.10 assumed. The
+block has not passed sign-off (Open items).
 
 Views
 =====
 
 ``make handoff`` writes the views of ``mlse_top`` into ``build/handoff``. It
 builds the tile's views first (``make tile-views``) and takes the rest from
-the top after its ECO stage in ``build/mlse_top/eco/results`` (top run 7)
-and from the sign-off runs of both levels in ``build/signoff/mlse_top`` and
+the top after its ECO stage in ``build/mlse_top/eco/results`` and from the
+sign-off runs of both levels in ``build/signoff/mlse_top`` and
 ``build/signoff/mlse_tile``.
 The views must be those of the layout that sign-off judged, so
 ``build/handoff/sources.txt`` names the two sign-off runs with their
@@ -97,7 +82,13 @@ that a run read has the checksum that the run recorded. Nothing in
      - ``func``, ``shift``
      - ``mlse_top.func.sdc``, ``mlse_top.shift.sdc``, ``mlse_tile.func.sdc``,
        ``mlse_tile.shift.sdc``
-     - copies of ``constraints/``
+     - ``flow/lib/plain_sdc.tcl`` from ``constraints/``, on the layout and
+       SS parasitics of each level's sign-off run
+
+The SDC files of the hand-off are plain SDC that OpenSTA reads without the
+sign-off tool installed (``flow/lib/plain_sdc.tcl``). Each states the
+reference pins of the port budgets as sign-off chose them on the signed-off
+layout at SS.
 
 The Liberty views model the ``func`` mode. ``scan_en`` is free in them, so
 the scan ports keep their arcs, but the ``shift`` clocking, with the ring
@@ -111,16 +102,13 @@ drivers unconditionally, unlike the tile's, so the view sessions skip
 ``set_driving_cell`` while they read it, and stop if a driver remains,
 because ``write_timing_model`` would add the driver to every arc.
 
-Sign-off wrote the same parasitics for all three corners, in the sign-off of
-top run 7 and in the tile's run, so the three SPEF files of a level are the
-same. The SDC files source the sign-off tool's ``sdc.tcl`` for
-``at_mean_arrival``, and read only where it is installed.
+Sign-off writes the same parasitics for all three corners, so the three SPEF
+files of a level are the same.
 
 ``write_abstract_lef`` gives every shape of the supply grid down to M1 as a
-supply pin (89,744 vias on VDD alone in top run 5, 13 MB of LEF), and ends
-its obstructions at the last shape, 1.087 um short of the north edge. The
-abstract has instead two M9 straps under each bump pad as pins, 92 shapes on
-VDD and 90 on VSS, and obstructions on every layer over the whole die.
+supply pin, and ends its obstructions at the last shape, short of the north
+edge. The abstract has instead two M9 straps under each bump pad as pins, 120
+shapes on each net, and obstructions on every layer over the whole die.
 
 In the top's GDS, every standard cell and via that both levels use holds
 each of its shapes twice, because the flow merges in the tile's GDS, whose
@@ -141,76 +129,51 @@ copies and a label on every port, and the LEF for the outline, a pin on every
 port and supply pins on M9 only. It links each Liberty view in a context of
 its own, reads the tile's netlist with its SPEF at each corner, and the top's
 netlist with the tile's under each copy and the top's SPEF at each corner,
-where every driver with a load must be annotated. With the LEF cut after
-40 kB the read-back stopped with ``ODB-0292``, and with a Liberty view cut
-after 200 kB with a syntax error at its line 4,567.
+where every driver with a load must be annotated. A LEF cut short stops the
+read-back with ``ODB-0292``, and a Liberty view cut short with a syntax error.
 
-The views were written and read back on top run 7 (``make handoff``), with
-its sign-off run and the tile of *Tile: delay ahead of the early gates*,
-and the figures below come from that read-back. ``sources.txt`` names both
-sign-off runs (top run 7 PASS, the tile PASS), and every database, tile view
-and SDC that they read has the recorded checksum. The Liberty figures come
-from the view at SS in a context with propagated clocks, the ``func`` port
-budgets and the SDC's drivers and loads. Sign-off counts the budgets from a
-register's clock arrival, which its reports give for top run 7 as 512.0 ps
-late and 444.0 ps early for ``clk`` and 482.7 ps late for ``ring_clk``, and
-the context counts from the same arrivals. Flat timing is ``tests/targets``
-on the netlists and parasitics of both levels, with the ``func`` SDC.
+The Liberty figures come from the view at SS in a context with propagated
+clocks, the ``func`` port budgets and the SDC's drivers and loads. Sign-off
+counts the budgets from a register's clock arrival, which its SS reports give
+as 572.8 and 496.8 ps late and early for ``clk`` and 532.3 ps late for ``ring_clk``,
+and the context counts from the same arrivals. The ports compared are the
+first data inputs of sign-off's SS setup and hold reports. Flat timing is
+``tests/targets`` on the netlists and parasitics of both levels, with the
+``func`` SDC.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at SS, top run 7
+   * - Figure at SS
      - Views
      - Sign-off
      - Flat timing
-   * - outline
-     - 336 x 624 um (LEF, GDS)
-     - 336 x 624 um
+   * - setup at the first data input, required time at the port
+     - ``ring_in[17]``: required 9,653.3 ps, slack +5,119.9 ps
+     - required 9,591.6 ps, slack +5,058.1 ps
      -
-   * - signal pins
-     - 519 (LEF, each Liberty view, GDS labels, netlist)
-     - 519 ports in the SDC (206 inputs, 313 outputs)
+   * - hold at the first data input, required time at the port
+     - ``smp_q[45]``: required 414.1 ps, slack +84.6 ps
+     - required 452.2 ps, slack +48.6 ps
      -
-   * - ``ring_in[17]`` setup, required time at the port
-     - 9,690.8 ps, slack +5,207.1 ps
-     - 9,635.0 ps, slack +5,151.2 ps
+   * - worst setup and hold through the view
+     - setup +283.9 ps (``llri[112]``), hold +84.6 ps (``smp_q[45]``)
      -
-   * - ``scan_in[41]`` hold, required time at the port
-     - 368.7 ps, slack +77.1 ps
-     - 402.0 ps, slack +45.6 ps
-     -
-   * - worst setup at a port
-     - +317.8 ps (``llrw[35]``)
-     -
-     -
-   * - worst hold at a port
-     - +77.1 ps (``scan_in[41]``)
-     - +45.6 ps (``scan_in[41]``)
      -
    * - worst setup and hold of the block
      - ports only
-     - +219.3 ps, +8.6 ps
-     - +70.5 ps, +7.4 ps (inside the tiles)
+     - setup +80.6 ps, hold +7.4 ps (FF, ``shift``)
+     - setup +5.6 ps (inside tile 5, on the wanted competitors' path), hold +31.5 ps; across a tile's edge setup +44.9 ps (coefficients to tile 7)
 
-Against sign-off the view reads 31.5 to 55.9 ps optimistic at these ports,
-because it leaves out the derates. The outputs read more optimistic in hold
-than the derate accounts for, since each output has one clock-to-output arc
-for the early and the late analysis (+133.9 ps against sign-off's +78.4 ps at
-``llrw[21]`` in top run 5). The port figures of flat timing were not read.
-Flat timing counts the budgets from the mean arrival over
-every flop of the die, the tiles' included, so its port figures rest on
-another reference. In top run 5 it read ``scan_in[25]`` into tile 5 at
-+175.1 ps, where sign-off read +305.2 ps at the tile's pin, with 410 ps in
-the tile's input buffer ``input93`` on a 16 fF load. That difference was not
-explained. In top run 7 no scan input is among the five worst setup paths
-of flat timing across a tile's edge at SS, the fifth of which has +205.4 ps.
-The worst paths of flat timing lie inside the tiles or cross their edges,
-where a view of the top cannot show them.
-
-Not compared: the TT and FF views against sign-off, the ``shift`` mode, the
-hold of the ``ring_clk`` ports (sign-off's SS report of top run 7 has no
-input path of ``ring_clk`` in hold), and sign-off's worst output setup.
+Against sign-off the view reads 61.8 ps (setup) and 36.0 ps (hold)
+optimistic at these ports, because it leaves out the derates. The outputs
+read more optimistic in hold than the derate accounts for, since each output
+has one clock-to-output arc for the early and the late analysis. The port
+figures of flat timing are not compared. Flat timing counts the budgets from
+the mean arrival over every flop of the die, the tiles' included, so its port
+figures rest on another reference. Its worst paths lie inside the tiles or
+cross their edges, where a view of the top cannot show them. The TT and FF
+views and the ``shift`` mode are read but not compared with sign-off.
 
 Ports and budgets
 =================
@@ -290,10 +253,9 @@ Pin positions
 -------------
 
 The pins lie on the die edge, west and east on M4 and south on M5, each
-0.192 x 0.024 um. The positions below are pin centres in top run 5. Top
-runs 6 and 7 kept its floorplan and pins, so they hold for the delivered
-block, and the LEF abstract gives each pin exactly. Row r holds pairs 2r and
-2r + 1.
+0.192 x 0.024 um. The positions below are pin centres, and the LEF abstract
+gives each pin exactly. Row r holds pairs 2r and 2r + 1, and the rows are
+172.8 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -315,26 +277,26 @@ block, and the LEF abstract gives each pin exactly. Row r holds pairs 2r and
      - x = 19.50 to 22.00
    * - samples of row r
      - west
-     - y = 25.84 to 136.43 in row 0, and 146.88 um higher for each further
-       row
+     - y = 28.43 to 159.76, and 172.8 um
+       higher for each further row
    * - LLRs of row r
      - east
      - the same heights as the samples of the row
    * - ``smp_vld``
      - west
-     - y = 301.45
+     - y = 353.29
    * - ``llrw_vld``, ``llri_vld``
      - east
-     - y = 300.92, 301.93
+     - y = 352.76 and 353.77
    * - scan chains of tiles 0 and 1
      - south
-     - x = 97.12 to 148.43 and 244.00 to 295.31
+     - x = 110.08 to 171.76 and 282.88 to 344.56
    * - scan chains of tiles 2 and 3, 4 and 5, 6 and 7
      - west
-     - y = 146.22 to 162.88, 293.10 to 309.76, 439.98 to 446.75
+     - y = 172.14 to 188.80, 344.94 to 361.60 and 517.74 to 524.51
    * - ``ring_out[27:0]``
      - west
-     - y = 447.08 to 456.64
+     - y = 524.84 to 534.40
 
 Clock
 =====
@@ -356,40 +318,41 @@ insertion and 100 ps of skew at every corner.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, top run 7
+   * - Figure
      - SS
      - TT
      - FF
    * - insertion
-     - 512.1 ps
-     - 420.0 ps
-     - 376.9 ps
+     - 581.1 ps
+     - 475.8 ps
+     - 428.3 ps
    * - skew
-     - 53.1 ps
-     - 46.2 ps
-     - 47.1 ps
+     - 79.1 ps
+     - 65.2 ps
+     - 64.3 ps
    * - tile clock pins, spread
-     - 9.1 ps
-     - 8.3 ps
-     - 7.9 ps
+     - 16.4 ps
+     - 15.2 ps
+     - 14.4 ps
    * - tile's own skew, worst copy
-     - 27.7 ps
-     - 27.8 ps
-     - 30.1 ps
-   * - the top's 839 flops
-     - 459.1 to 512.1 ps
-     - 373.8 to 420.0 ps
-     - 329.8 to 372.0 ps
+     - 43.1 ps
+     - 39.6 ps
+     - 39.4 ps
+   * - the top's own flops
+     - 839 flops, 502.0 to 581.1 ps
+     - 410.6 to 473.2 ps
+     - 364.0 to 416.8 ps
 
-Top run 5 read 529.2 ps of insertion and 112.8 ps of skew at SS. Its tile,
-that of *Tile second route*, had 49.6 ps of skew of its own, where the tile
-of *Tile: delay ahead of the early gates* has 27.7 ps at SS with 222.7 ps
-from its clock pin to its latest flop.
+The budget puts the top's flops inside the tile flops' range. ``make
+top-clock-report`` reads the flow's own extraction, takes the tile flops from
+the view's clock tree paths, and places the top's flops at SS at
+512.2 to 591.8 ps
+against tile flops at 510.6 to 581.9 ps, so the latest top flops lie 9.9 ps after them, against the budget (``top-clock-tree`` in ``signoff/pending``). This report reads 591.8 ps of insertion at SS, while the flat check above reads 581.1 ps with sign-off's parasitics.
 
 The decoders and the channelizer are balanced against the clock at the
 block's port registers, because the port budgets count from there. Sign-off
-of top run 7 gives the number of those registers, their mean arrival and the
-largest distance of one of them from that mean.
+gives the number of those registers, their mean arrival and the largest
+distance of one of them from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -401,19 +364,19 @@ largest distance of one of them from that mean.
      - FF
    * - ``clk`` in ``func``
      - 373
-     - 478.0 ps, within 22.3 ps
-     - 388.4 ps, within 15.1 ps
-     - 342.1 ps, within 12.8 ps
+     - 534.8 ps, 32.3 ps
+     - 436.3 ps, 25.3 ps
+     - 385.3 ps, 21.0 ps
    * - ``clk`` in ``shift``
-     - 912
-     - 481.4 ps, within 34.0 ps
-     - 381.6 ps, within 26.1 ps
-     - 329.2 ps, within 31.6 ps
+     - 913
+     - 534.0 ps, 31.5 ps
+     - 424.6 ps, 37.3 ps
+     - 367.1 ps, 42.3 ps
    * - ``ring_clk`` in ``func``
-     - 539
-     - 449.1 ps, within 28.9 ps
-     - 343.2 ps, within 22.8 ps
-     - 286.5 ps, within 19.6 ps
+     - 540
+     - 495.9 ps, 31.2 ps
+     - 379.3 ps, 24.3 ps
+     - 316.7 ps, 20.8 ps
 
 Resets
 ======
@@ -440,20 +403,22 @@ is low. The ring domain runs on ``ring_clk`` in ``func`` and on ``clk`` in
        ack bits)
 
 The outputs are those that the four-state reset simulation holds to known
-values, and it passes on the netlist of top run 7 with these counts.
+values, and it checks these counts on the RTL and on the final netlist.
 
 Either reset can be applied alone, at any time and in either order. A core
 reset alone clears the pipelines, the path metrics, the output valids and the
 tiles' copies of their control, and drops the symbols that have not yet left.
 It keeps the ring registers, the coefficient sets in use and a pending
 commit, which is carried out after the reset, and the ring then sends each
-tile the control that its register holds. A ring reset alone returns the ring
-registers to their defaults and sends the default control to every tile, so
-the host writes ``CONTROL`` again afterwards. It drops the ring words in
-flight and clears a pending commit, which is then carried out only if the
-core side had already taken it. The coefficient sets in use and the core
-pipeline are kept. The interface specification, section Order of
-events, gives the outcome of each request that meets a reset.
+tile the control that its register holds. During a long core reset a tile's
+``STATUS`` reads its cleared core side (0x1002). A ring reset alone returns
+the ring registers to their defaults and sends the default control to every
+tile, so the host writes ``CONTROL`` again afterwards. It drops the ring words
+in flight and clears a pending commit, which is then carried out only if the
+core side had already taken it. The coefficient sets in use, the core
+pipeline and a control word that the core side may still capture are kept.
+The interface specification, section Order of events, gives the outcome of
+each request that meets a reset.
 
 At power-up, both resets are held low together for at least 8 cycles of each
 clock with both clocks running, ``test_mode`` and ``scan_en`` at 0, and are
@@ -494,12 +459,21 @@ After the resets, the host programs the block as follows:
 #. Start the samples. ``smp_vld`` qualifies all eight pairs in the same
    cycle, and the LLRs of a sample on the pins in cycle c leave the pins in
    cycle c + ``WINDOW_DEPTH`` + 13. With the window depth of 12 that is 25
-   cycles, as the testbench measured in the sign-off of top run 7.
+   cycles, of which the tile takes ``WINDOW_DEPTH`` + 9.
 
 Every pair must be committed, or its tile disabled, before the samples start,
 because the tiles' coefficient registers have no reset and hold unknown
 values from power-up. A disabled tile accepts no samples and its LLR fields
 read zero.
+
+With this scale the LLRs are in natural units at full rate, so a bit whose
+LLR has magnitude L is wrong about :math:`1/(1 + e^L)` of the time. For the
+wanted bits this holds while :math:`|h_1|` is small, below 7 LSB in the
+calibration run of the detector specification (section Calibration). With a
+large :math:`|h_1|`, as at a timing offset near half a symbol, the wanted
+LLRs are overconfident. A gap in the samples shorter than the window can
+lower the interferer and wanted LLRs of the symbol before it, down to 0
+(section Symbol decision and LLRs).
 
 A write that meets a busy handshake is refused, leaves the register unchanged
 and returns on ``ring_out`` with ``ack`` clear, and the host repeats it. A
@@ -529,27 +503,27 @@ straps under each pad are the block's supply pins.
    * - first bump
      - (24, 24) um, VDD
    * - array
-     - 7 columns at x = 24 to 312 um and 13 rows at y = 24 to 600 um, 91
+     - 8 columns at x = 24 to 360 um and 15 rows at y = 24 to 696 um, 120
        bumps
    * - nets
      - VDD where the column and row indices add to an even number and VSS
        where they add to an odd one, so the nets alternate along rows and
-       columns (46 VDD and 45 VSS bumps)
+       columns (60 VDD and 60 VSS bumps)
    * - pad
      - 16 um
    * - feed points
      - the two M9 straps of the pad's net that lie wholly under each pad, each
-       fed at five points 3.2 um apart (460 VDD and 450 VSS points)
+       fed at five points 3.2 um apart (600 VDD and 600 VSS points)
 
 Power
 -----
 
-Peak power is that of the testbench workload, all eight tiles at full rate
-on the low-SNR random stream, at the typical corner (0.70 V). The activity
-comes from a simulation without cell delays, so glitch power is not included.
-At 0.70 V the block's 305.3 mW in top run 7 is a current of about 436 mA in
-each rail. The drop limit is set at 1.25 times that power, 381.6 mW or about
-545 mA.
+Peak power is that of the top testbench's ``workload`` run, the
+strong-interference calibration run (sigma 19.8 LSB, g = 5) on all eight
+pairs at full rate, at the typical corner (0.70 V). Its activity drives the
+power and drop analysis. The activity comes from a simulation without cell
+delays, so glitch power is not included. The drop limit is set at 1.25 times
+that power, 518 mW, or 740 mA in each rail.
 
 .. list-table::
    :header-rows: 1
@@ -558,17 +532,17 @@ each rail. The drop limit is set at 1.25 times that power, 381.6 mW or about
      - Power
      - Run
    * - one tile
-     - 37.5 mW
-     - tile run of *Tile: delay ahead of the early gates*
+     - 51.1 mW
+     - tile sign-off
    * - eight tiles
-     - 300.1 mW (37.51 mW each)
-     - top run 7 sign-off
+     - 408.9 mW, 51.1 mW each
+     - top sign-off
    * - the top's own cells
-     - 5.2 mW
-     - top run 7 sign-off
+     - 5.5 mW
+     - top sign-off
    * - block
-     - 305.3 mW
-     - top run 7 sign-off
+     - 414.4 mW, 592 mA
+     - top sign-off
 
 Static drop
 -----------
@@ -579,12 +553,11 @@ because the drops of the two levels add at each tile placement. Each
 placement's drop is 1.25 times the sum of the top's drop at that tile's
 supply pins and the tile's own worst drop, as a share of 0.70 V.
 
-In sign-off of top run 7, the top's worst drop is 0.98% on VDD (6.84 mV at
-tile 4) and 1.18% on VSS (8.23 mV at tile 5), within its 2.0% share. The
-tile's own worst drops are 2.09 mV on VDD and 0.345% (2.42 mV) on VSS, in the
-tile run of *Tile: delay ahead of the early gates*, which is the tile that
-top run 7 contains. The table gives each placement in
-top run 7 (``tests/targets``, ``ir_placements.py``).
+In sign-off, the top's worst drop is 1.09% on VDD (7.63 mV at tile 3) and
+1.30% on VSS (9.10 mV at tile 2), within its 2.0% share. The tile's own worst drops are
+0.300% (2.1 mV) on VDD and
+0.267% (1.87 mV) on VSS. The table
+gives each placement (``tests/targets``, ``ir_placements.py``).
 
 .. list-table::
    :header-rows: 1
@@ -595,51 +568,45 @@ top run 7 (``tests/targets``, ``ir_placements.py``).
      - VDD drop of the placement
      - VSS drop of the placement
    * - 0
-     - 6.79 mV
-     - 7.87 mV
-     - 1.59%
-     - 1.84%
+     - 6.77
+     - 8.87
+     - 1.58
+     - 1.92
    * - 1
-     - 6.76 mV
-     - 8.20 mV
-     - 1.58%
-     - 1.90%
+     - 7.37
+     - 8.53
+     - 1.69
+     - 1.86
    * - 2
-     - 6.79 mV
-     - 8.13 mV
-     - 1.59%
-     - 1.88%
+     - 6.79
+     - 9.10
+     - 1.59
+     - 1.96
    * - 3
-     - 6.82 mV
-     - 8.19 mV
-     - 1.59%
-     - 1.89%
+     - 7.63
+     - 8.54
+     - 1.74
+     - 1.86
    * - 4
-     - 6.84 mV
-     - 7.97 mV
-     - 1.59%
-     - 1.85%
+     - 6.82
+     - 8.97
+     - 1.59
+     - 1.94
    * - 5
-     - 6.83 mV
-     - 8.23 mV
-     - 1.59%
-     - 1.90%
+     - 7.38
+     - 8.62
+     - 1.69
+     - 1.87
    * - 6
-     - 6.43 mV
-     - 7.84 mV
-     - 1.52%
-     - 1.83%
+     - 6.87
+     - 8.60
+     - 1.60
+     - 1.87
    * - 7
-     - 6.48 mV
-     - 7.90 mV
-     - 1.53%
-     - 1.84%
-
-Every placement passes in top run 7, with at most 1.59% on VDD and 1.90% on
-VSS. Top run 5 was built with an earlier grid, whose M8 and M9 straps were
-1.6 um wide at 8 um pitch with one feed point on each strap under a pad. Its
-top's drop was 2.21% on VDD, and the VDD drop of tiles 0 to 5 was 3.07 to
-3.14%, over the limit.
+     - 6.95
+     - 8.73
+     - 1.62
+     - 1.89
 
 Layers
 ======
@@ -660,11 +627,11 @@ Layers
    * - M8, M9
      - power only, over the whole die
 
-In top run 7 the router used M2 to M7 for the top's signals, with 0.68 mm of
-its 285.0 mm of signal wire on M7, and sign-off found no signal net above M7.
-Because the block fills M1 to M7 with its cell rails, signals and grid and
-M8 and M9 with its power grid across the whole outline, no layer is left for
-wiring of the chip over it, and chip-level wires route around the block.
+The router uses M2 to M7 for the top's signals (329.8 mm of signal wire in
+all, sign-off's wire length of the top), and sign-off checks that no signal net lies above M7. Because the block fills M1
+to M7 with its cell rails, signals and grid and M8 and M9 with its power grid
+across the whole outline, no layer is left for wiring of the chip over it,
+and chip-level wires route around the block.
 
 Test
 ====
@@ -681,10 +648,10 @@ resets and a commit of each pair follow a return to ``func``.
 
 The block has 43 chains, each on its own pair of ports. Tile p has chains
 5p to 5p + 4, and the top's own logic has chains 40 to 42. No chain crosses a
-tile boundary. The lengths and inversions below are from the trace of the
-scan shift simulation on the netlist of top run 7, which flushed all chains
-in 1,834 shift cycles with no compared bit wrong. The chains hold
-58,434 flops, and a full load takes 1,770 shift cycles (17.7 us at 100 MHz).
+tile boundary. The lengths and inversions below come from the trace of the
+scan shift simulation on the final netlist, which flushes every chain and
+compares every bit. The chains hold 73,514
+flops, and a full load takes 2,238 shift cycles, 22.4 us at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -697,28 +664,28 @@ in 1,834 shift cycles with no compared bit wrong. The chains hold
    * - 5p, for tile p = 0 to 7
      - ``scan_in[5p]``, ``scan_out[5p]``
      - core
-     - 1,767
-     - yes
+     - 2,238
+     - no
    * - 5p + 1
      - ``scan_in[5p+1]``, ``scan_out[5p+1]``
      - core
-     - 1,770
-     - no
+     - 2,237
+     - yes
    * - 5p + 2
      - ``scan_in[5p+2]``, ``scan_out[5p+2]``
      - core
-     - 1,768
-     - no
+     - 2,237
+     - yes
    * - 5p + 3
      - ``scan_in[5p+3]``, ``scan_out[5p+3]``
      - core
-     - 1,768
-     - no
+     - 2,237
+     - yes
    * - 5p + 4
      - ``scan_in[5p+4]``, ``scan_out[5p+4]``
      - ring
-     - 57
-     - yes
+     - 66
+     - no
    * - 40
      - ``scan_in[40]``, ``scan_out[40]``
      - core
@@ -741,23 +708,19 @@ nor simulated, and test coverage has not been measured.
 Open items
 ==========
 
-Top run 7 meets every target. Its sign-off gives SIGNOFF PASS, the tile's
-sign-off passes, and every check of ``tests/targets`` that was run on it
-passes (flat clock tree, flat timing, Vt share, floorplan and the drop of
-each placement), as do the scan shift and reset simulations on its netlist.
+Neither level is signed off. The tile's sign-off is OPEN on its size alone
+(90,379 cells against at most 81,000 for the locked ceiling of 54,000, since
+the wanted competitors add about 23,000 cells), and the top's is OPEN only
+because the tile's is (``levels``); every other check of both passes. Of
+``tests/targets``, ``clock-tile`` misses the plan's tile budgets at SS
+(240.8 ps from the pin and 43.5 ps of skew against 230 and 40), and the
+flat clock misses the plan's budgets for the tile pins (317.6 to 334.0 ps
+from the port, 16.4 ps apart) and the top's flops (10.1 ps after the tile
+flops), while insertion and skew pass their limits. ``signoff/pending``
+lists each of these with its figures (``mlse_tile:size:cells``,
+``clock-tile``, ``top-clock-tree``).
 
-The clock budget of the plan is still missed in one part, which is the one
-row of ``signoff/pending``. ``make top-clock-report`` on top run 7 places the
-top's flops at SS between 468.2 and 522.3 ps against tile flops of 466.5 to
-514.4 ps, so the latest of the top's flops (the core reset copies behind
-far-leaf clock buffers) arrive 8 ps after the tiles' range, where the budget
-puts them inside it. The report reads the flow's own extraction and takes
-the tile flops from the view's clock tree paths. The other parts of the
-budget are met (tile clock pins within 9.2 ps of each other, port to tile pin
-281.1 to 290.3 ps at SS), and the flat skew of 53.1 ps at SS passes its
-100 ps limit.
-
-The following were left unchecked or only partly checked.
+The following are left unchecked or only partly checked.
 
 .. list-table::
    :header-rows: 1
@@ -766,19 +729,18 @@ The following were left unchecked or only partly checked.
      - State
      - Run
    * - DRC
-     - 0 violations on the 429 of the die's 2,142 windows that sign-off
-       checked, with 771,991 markers in 17 rules that stock blocks also break
-       left unjudged
-     - top run 7 sign-off
+     - sign-off checks a sample of the die's windows
+       (the deck ran on 562 of the die's 2,808 windows with no violation judged, and 1,023,790 markers in 18 rules that stock blocks break too are not judged)
+     - top sign-off
    * - LVS
-     - ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
-       cells' pins, no device was extracted, and the tiles were traced to
+     - ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the
+       cells' pins, no device is extracted, and the tiles are traced to
        their pins only
-     - top run 7 sign-off
+     - top sign-off
    * - hand-off views
-     - the Liberty views carry no derates, so they read 31.5 to 55.9 ps
-       optimistic at the compared ports against sign-off
-     - top run 7, ``make handoff``
+     - the Liberty views carry no derates, so they read optimistic against
+       sign-off at the compared ports
+     - ``make handoff``
    * - scan capture
      - neither constrained nor simulated, and test coverage not measured
      -

@@ -193,3 +193,19 @@ global placement's final overflow, or global routing's once it runs.
      - 191 to 482 (global route)
      - 2.26 million router markers after the first pass, then a crash
      - 2,512 cells added, 2,215 removed
+   * - :doc:`wanted_competitors`, tile after its ECO stage
+     - sign-off, SIGNOFF OPEN (size)
+     - +5.6
+     - 0
+     - +10.1
+     - 0
+     - 0 markers, DRC passes on the drawn windows
+     - 13,212
+   * - :doc:`wanted_competitors`, top after its ECO stage
+     - sign-off, SIGNOFF OPEN (levels)
+     - +80.6
+     - 0
+     - +7.4
+     - 0
+     - 0 markers, DRC passes on the drawn windows
+     - 1,743

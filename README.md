@@ -6,179 +6,158 @@ each separate a QPSK wanted carrier from an overlapping 8PSK interferer, one
 joint symbol per cycle of an 850 MHz clock, and give two 6-bit LLRs for the
 wanted decoder and three for the interferer decoder. Each tile runs an
 8-state, radix-8 trellis over all 256 joint hypotheses, with modulo path
-metrics, per-bit reliabilities and a survivor window of 12 stages. The top
-level distributes samples and coefficients, hosts a configuration register
-ring on its own clock, and packs the results onto two valid-only streams. The
-design is implemented in ASAP7 with standard cells only.
+metrics, per-bit reliabilities, wanted competitors that limit each wanted
+soft value by the best path through another interferer label, and a survivor
+window of 12 stages. The top level distributes samples and coefficients,
+hosts a configuration register ring on its own clock, and packs the results
+onto two valid-only streams. The design is implemented in ASAP7 with
+standard cells only.
 
-![Routed top of release 1.0: the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_third_route.png)
+![Routed top: the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_wanted_competitors.png)
 
 ## Status
 
-Release 1.0 is commit aa6ef10. One `RECORD=1 RELEASE=1 make signoff` from a
-clean checkout of that commit built both levels from RTL to GDS, the top's
-ECO stage included (record `runs/release_1_0.rst`). The tile (`mlse_tile`,
-138.24 um square) and the top (`mlse_top`, 336 x 624 um, eight tiles) each
-give SIGNOFF PASS, recorded in `runs/signoff.csv`, and pass again with
-`--release`. The project's own checks pass on the same databases, and the
-hand-off views were built from the release runs and read back. The drop of
-each placement is in `runs/release_1_0_drop.rst`. One budget of
-the plan's clock tree is missed and stands open in `signoff/pending` (below).
-RTL is frozen at commit c947bf7.
-
-The release run reproduced the tile run of *Tile: delay ahead of the early
-gates* and top run 7 (*Top third route*): every figure that sign-off prints
-is the same, the ECO stage printed the same lines, and the picture of the
-routed die is the same file. The figures below are the release run's. Later
-commits change no design, flow or constraint file that release 1.0's
-databases are built from. They add release 1.1 beside it, and the hand-off
-now writes plain SDC in place of copies of the project's.
-
-Release 1.1 is in progress and not signed off. It rounds each LLR half away
-from zero (`doc/specification.rst`, symbol decision and LLRs) and is made as
-an ECO on release 1.0's databases: the change lies as patches in
-`eco/llr_rounding/`, which `make llr-source` applies to a copy under
-`build/`. Its function passes at both levels (benches, coverage, mutants,
-an exhaustive check of `llr_former`, each failing on the release 1.0 RTL),
-and the benches catch three more mutants of the `--seed 2` draw. The tile's
-ECO stage now places and routes (the changed nets routed with every other
-net held), and the first sign-off of its database passed frozen,
-equivalence, mutants and slack but failed routing, DRC, LVS and the goal on
-rerouted nets, because the held wires were taken from a DEF written after
-extraction, which had dropped their patch shapes. With that fixed, the
-routing ends with 4 router markers after three attempts (record
-`runs/release_1_1_eco.rst`, item `llr-rounding-eco` in `signoff/pending`),
-so release 1.1 has no signed-off database, views or top sign-off, and the
-table below is release 1.0's. The figures of this paragraph come from the
-runs of commits be4ade7 and fc950c8 (with be4ade7's clock rule).
+Both levels were built again from RTL for the wanted competitors (the
+specification's sections Add-compare-select and Symbol decision and LLRs),
+with the LLR rounding half away from zero in the RTL and the STATUS
+handshake repaired against core and ring resets. The tile (`mlse_tile`) is
+164.16 um square with 97,121 synthesized cells and 101,741 placed
+instances after its ECO stage, at 50.7% routed utilization. The top
+(`mlse_top`) is 384 x 720 um, with eight tiles at 8.64 um channels and
+4,264 synthesized cells of its own (11,789 placed). The figures below come
+from the runs of the run record `runs/wanted_competitors.rst`, built from
+the sources of commit 3e5fdff: tile sign-off OPEN on the size alone (26 checks passed), top sign-off
+OPEN on the tile's verdict alone (28 checks passed). Neither level is signed off, for the reasons under Open.
+No release has been made of this layout. Release 1.0 (commit aa6ef10,
+record `runs/release_1_0.rst`) is the last signed-off layout, of the
+design before the wanted competitors, and `runs/signoff.csv` still holds
+its figures.
 
 | Target | Limit | Tile | Top | Measured by |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +67.7 ps | +219.3 ps | sign-off |
-| hold, every corner and mode | 8 ps uncertainty | +7.4 ps | +8.6 ps | sign-off |
+| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +5.6 ps | +80.6 ps | sign-off |
+| hold, every corner and mode | 8 ps uncertainty | +10.1 ps | +7.4 ps | sign-off |
 | slew | 0.32 ns | passes | passes at every corner and mode | sign-off |
-| clock slew | 60 ps at TT | passes | passes (0 of 1,394 register clock pins over) | sign-off |
+| clock slew | 60 ps at TT | passes (27.6 ps worst) | passes (42.4 ps worst, 0 of 1,394 register clock pins over) | sign-off |
 | throughput | 850 Msym/s a pair, 6.8 Gsym/s | 850 Msym/s | 6,800 Msym/s | bench workload |
 | latency, sample port to LLR port | window depth + 16 | 21 cycles (depth + 9) | 25 cycles (depth + 13) | bench workload |
-| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | 0.345% | top VDD 0.98%, VSS 1.18%; per placement VDD 1.52 to 1.59%, VSS 1.83 to 1.90% | sign-off, tests/targets ir |
-| clock insertion, every flop of clk | 590 ps | 222.7 ps from the tile pin at SS (budget 230) | 512.1 ps SS, 420.0 TT, 376.9 FF (flat) | tests/targets clock-tile, clock-flat |
-| clock skew, every flop of clk | 100 ps (40 in a tile) | 27.7 ps SS, 27.8 TT, 30.0 FF | 53.1 ps SS, 46.2 TT, 47.1 FF (flat) | tests/targets clock-tile, clock-flat |
-| tile clock pins, spread | 15 ps | | 9.2 ps SS, 8.5 TT, 8.0 FF | make top-clock-report |
-| top flops inside the tile flops' range | budget | | 468.2 to 522.3 ps against 466.5 to 514.4 ps at SS (8 ps late at the top end) | make top-clock-report |
-| flat timing across the hierarchy | met | | func SS setup +70.5 ps, hold +20.4 ps; FF hold +7.4 ps in func and shift; tile-edge paths hold +13.8 ps at FF, setup +181.2 ps at SS | tests/targets flat-timing |
-| SLVT share of instances | 25% | 17.6% | 7.5% of the top's own, 17.4% of the die | tests/targets vt |
-| tile routed utilization | 54% | 54.1% | | sign-off placement |
+| LLR calibration, wanted bits at LLR magnitudes from 8 | under 1% wrong in each bin of four (the specification's) | | 0.02% at 8 to 11 (2 of 8,823), 0 above | bench workload |
+| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | VDD 0.300%, VSS 0.267% | top VDD 1.09%, VSS 1.30%; per placement VDD 1.58 to 1.74%, VSS 1.86 to 1.96% | sign-off, tests/targets ir |
+| clock insertion, every flop of clk | 590 ps | 240.8 ps from the tile pin at SS (budget 230, missed) | 581.1 ps SS, 475.8 TT, 428.3 FF (flat) | tests/targets clock-tile, clock-flat |
+| clock skew, every flop of clk | 100 ps (40 in a tile) | 43.5 ps SS (missed), 39.9 TT, 39.2 FF | 79.1 ps SS, 65.2 TT, 64.3 FF (flat) | tests/targets clock-tile, clock-flat |
+| tile clock pins, spread | 15 ps | | 16.4 ps SS (missed), 15.2 TT (missed), 14.4 FF | tests/targets clock-flat |
+| top flops inside the tile flops' range | budget | | 502.0 to 581.1 ps against 511.6 to 571.0 ps at SS (missed) | tests/targets clock-flat |
+| flat timing across the hierarchy | met | | func SS setup +5.6 ps, hold +31.5 ps; func FF hold +8.9 ps, setup +371.1 ps; `shift` not finished | tests/targets flat-timing |
+| SLVT share of instances | 25% | 17.1% | 7.4% of the top's own, 16.9% of the die | tests/targets vt |
+| tile routed utilization | 54% | 50.7% | | make tile-check-final |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
-| DRC and LVS | clean | DRC passes on 40 of 196 windows that sign-off drew, LVS passes | DRC passes on 429 of 2,142 windows that sign-off drew, LVS passes | sign-off |
-| placed instances, without fill and taps | about 228,000 planned | 76,006 | 11,217 own, 619,265 on the die | tests/targets vt |
-| scan shift through every chain | every chain | 5 chains | 43 chains, 1,834 shift cycles | tests/sim scan-sim |
+| DRC and LVS | clean | DRC passes on 58 of 289 windows that sign-off drew, LVS passes | DRC passes on 562 of 2,808 windows that sign-off drew, LVS passes | sign-off |
+| placed instances, without fill and taps | about 228,000 planned | 101,741 (size check: 90,379 cells against 81,000, open) | 11,789 own, 825,717 on the die | sign-off size, tests/targets vt |
+| scan shift through every chain | every chain | 5 chains | 43 chains, 73,514 flops, 2,302 shift cycles | tests/sim scan-sim |
 | four-state reset simulation | no control output unknown | passes on the final netlist | passes on the final netlist | tests/sim reset-netlist |
-| workload power | 9 to 11 mW a tile estimated | 37.5 mW at TT | 305.3 mW at TT | sign-off |
+| workload power | 9 to 11 mW a tile estimated | 51.1 mW at TT | 414.4 mW at TT | sign-off |
 
 ## What is closed and what is open
 
 Closed:
 - RTL of both levels, written to the specification in `doc/`, with
-  self-checking testbenches against a bit-exact reference model (11 runs at
-  the tile, 12 at the top) and 100% line and branch coverage at both levels
-  (CI now runs coverage with the mutants).
-- The tile from RTL to GDS with SIGNOFF PASS at 54.1% routed utilization.
-  Its clock step delays the early clock gates' subtrees, which brought its
-  own skew from 49.6 to 27.7 ps (`runs/mlse_tile_gate_balance.rst`). Its LEF
-  and Liberty views are written one corner a session.
-- The top from RTL to GDS on the tile's views: floorplan, grid up to M9 fed
-  along the straps under each bump pad, hand-built clock trunk and H-tree
-  with balanced arms, the top's flops built to the tile flops' arrival,
-  repeaters every 100 um on long nets, and a scripted ECO stage on the routed
-  database (`make top-eco`) that repairs the last hold, slew and clock-slew
-  items and routes every signal net again (`runs/top_third_route.rst`).
-- The project's own checks on the final data of both levels (above), run
-  by `make signoff` on the release run's databases.
-- Hand-off views: `make handoff` writes the merged GDS, the LEF abstract
-  with its supply pins on the bump array, Liberty at SS, TT and FF (one
-  corner a session, no driving cell), the netlists and SPEF of both levels
-  and the SDC of both modes into `build/handoff/`, checks them against the
-  sign-off runs and reads each back; built and read back from the release
-  runs of release 1.0 (`doc/integration.rst`).
+  self-checking testbenches against a bit-exact reference model (12 runs at
+  each level) and 100% line and branch coverage at both levels (tile 360 of
+  360 lines and 87 of 87 branches). The top's `workload` run checks the
+  calibration of the LLRs on a strong-interference signal model: wanted bits
+  at LLR magnitudes 8 to 11 are wrong 0.02% of the time (13.6% before the
+  wanted competitors), and the interferer LLRs are unchanged.
+- The wanted competitors, reviewed as the plan's other changes were
+  (`doc/design_review.rst`, rows E1 to E6), in the specification, the model
+  (with a second decoder that traces back) and the RTL.
+- A core reset no longer stops the renewal of STATUS or changes the held
+  status word under its capture, and a ring reset no longer changes the
+  control word under its capture. Both benches test it.
+- Mutants: tile 28 of 30 and 20 of 20, top 26 of 30 and 18 of 20, in the
+  sign-off runs of this layout. The survivors are listed below.
+- The tile from RTL to GDS, with a scripted ECO stage on the routed database
+  (956 hold buffers, 13 slew buffers, every wire routed again on the kept
+  guides, 0 router markers). Its sign-off passes every check but the size
+  (SIGNOFF OPEN). Its views are written one corner a session.
+- The top from RTL to GDS on the tile's views, with its ECO stage: floorplan on the 164.16 um tile (die
+  384 x 720 um, 8.64 um channels), grid up to M9 fed under each bump pad,
+  clock trunk and H-tree, and the ECO stage (99 hold buffers). Every check
+  of its sign-off passes but `levels`, which is OPEN because the tile's run
+  is.
+- Own checks on the final data: four-state reset simulation and scan shift
+  through every chain of the tile, SLVT share (tile 17.1%, top's own 7.4%,
+  die 16.9%), channels of 8.64 um with every tile R0, and flat clock
+  insertion and skew at SS (581.1 and 79.1 ps against 590 and 100). Four-state
+  reset simulation and scan shift through all 43 chains of the top's final
+  netlist, the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to
+  1.96% against 3%), flat timing in `func` at SS and FF, and the checks'
+  fault inputs (`make -f tests/targets/Makefile faults`,
+  `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
+- Hand-off views: `make handoff` wrote the merged GDS, the LEF abstract,
+  Liberty at SS, TT and FF, netlists, SPEF and plain SDC from the sign-off
+  runs of this layout into `build/handoff/` and read each back.
 - Integration notes for the chip team (`doc/integration.rst`).
 
 Open, with its figure in `signoff/pending`:
-- The top's latest flops (the core reset copies behind far-leaf clock
-  buffers) lie 8 ps after the tile flops' range at SS, against the plan's
-  clock budget that they lie inside it (`top-clock-tree`). Flat skew and
-  insertion pass at every corner. Three runs have approached it (top run 5
-  built the top's leaves to the tile pins, run 6 to the tile flops' arrival
-  with delay chains on early leaves, and run 7's ECO split the far clock
-  loads), and it is released open.
-- Release 1.1's tile ECO (`llr-rounding-eco`). `make llr-tile-eco` splices
-  the new cones of the 30 LLR registers into the routed release 1.0 tile
-  (2,512 cells added, 2,215 removed, no start cell moved), but detailed
-  routing with the wires of every other net kept passed 870,000 markers at
-  30% of its first pass in each of five runs and then crashed. The next
-  attempt routes the changed nets with the other nets held as special wires.
-  Until then no 1.1 sign-off, own check, hand-off view or release run
-  exists, and the DRC windows of a second draw are not counted.
+- The tile's size: 90,379 cells in its sign-off (buffers and ties aside)
+  against at most 81,000 for the locked ceiling of 54,000, because the
+  wanted competitors add about 23,000 cells (`mlse_tile:size:cells`). The
+  limit predates the change, so it no longer states the tile's size.
+- The plan's clock budgets, not the limits (`top-clock-tree`, `clock-tile`):
+  at SS the tile's pin to flop insertion is 240.8 ps alone and 237 ps in the
+  die against its budget of 230 ps, its skew 43 ps against 40, the tile
+  clock pins lie 317.6 to 334.0 ps after the port against 300 and 16.4 ps
+  apart against 15, and the latest top flops lie 10.1 ps after the tile
+  flops. The larger tile and die (164.16 um and 384 x 720 um) set these.
+- Flat timing in `shift`: the two `shift` sessions of `tests/targets flat-timing` (SS and FF)
+  were started on this layout but had not finished when these results were
+  committed, so flat timing in `shift` has no result here. Sign-off times
+  `shift` at both levels and passes it (top hold +7.4 ps at FF).
+
+The layout of this run was not built in one pass of `make signoff`. The top
+was placed and routed on the tile's views written before the tile's ECO
+stage, which changed no pin, outline or LEF (the abstract is the same file)
+but did change the tile's timing views and GDS. The top's sign-off read the
+views written after the ECO, and the tile cell in the top's GDS was replaced
+by the ECO tile's GDS (`eco/llr_rounding/replace_gds.py`) before it.
+`make signoff` now builds the tile's ECO ahead of its views, so a clean run
+builds the top on the final tile, but that run has not been made.
 
 Surviving mutants, each read against the RTL:
-- Tile, 29 of 30 caught and 20 of 20 of the control draw. Survivor 14 sets
-  bit 1 of a 17-bit rotation sum to 1 ahead of an addition of 256. The
-  front end stores bits 16 to 9 of the result, and 256 has no bits set below
-  bit 8, so the change can reach a stored bit only through a carry out of
-  bits 1 to 8. Sign-off's proof gave no verdict, and no committed test or
-  proof shows that it cannot.
-- Top, 27 of 30 caught and 18 of 20 of the control draw. Survivor 1
-  (`rtl/bm_array.sv` line 35) changes a bit that a signed compare with zero
-  does not read (only bit 7 is read), survivor 22 (`rtl/proj_frontend.sv`
-  line 93) changes bit 0 of an operand of an addition of 512 whose bits
-  16 to 10 alone are stored, and survivors 26, 90 and 99 stick the
-  path-metric reset of `rtl/acs_array.sv` line 84, which sign-off proves
-  equivalent in its own draw of the tile. None of these has a test that
-  catches it, and a surviving mutant is not a closed item.
-- Release 1.1, default draw: the same survivors, and top 10, bit 4 of the
-  rounding bias stuck at 0, a bit that is 0 in every cycle (the bias is 8 or
-  7). With `--seed 2` (mutants alone) the tile caught 27 of 30 and 20 of 20
-  and the top 28 of 30 and 16 of 20; those survivors (tile 9, 22, 28; top 3,
-  29, 91, 93, 94, 105) have not been read yet.
+- Tile survivor 16 sets a clamped candidate difference to 32 in place of 0
+  on the diagonal entry of state 4, which is negative only in the cycle
+  after a core reset edge, when no LLR reads it. Survivor 17 sets bit 1 of a
+  17-bit rotation sum ahead of an addition of 256, whose bits 16 to 9 alone
+  are stored, so only a carry out of bits 1 to 8 could reach a stored bit,
+  and none does.
+- Top survivors 1 (`rtl/bm_array.sv`, a bit that a signed compare with zero
+  does not read), 10 (bit 4 of the rounding bias, 0 in every cycle), 22
+  (`rtl/proj_frontend.sv`, bit 0 of an operand of an addition of 512 whose
+  bits 16 to 10 alone are stored) and 26, 90 and 99 (the path-metric reset
+  of `rtl/acs_array.sv`, which sign-off proves equivalent in the tile's own
+  draw). None has a test that catches it.
 
 Known weaknesses:
-- Sign-off's DRC runs the deck on a draw of windows: 40 of the tile's 196
-  and 429 of the top's 2,142 (`--seed` draws others, and no other draw has
-  been run). 771,991 markers at the top in 17 rules that stock blocks break
-  too are not judged.
-- The Liberty views carry no OCV: `write_timing_model` ignores the SDC's
-  derates, so a user must apply its own. The handed-off SDCs are now plain
-  OpenSTA constraints written on the signed-off layout at SS and read back
-  with the sign-off tool hidden (`flow/lib/plain_sdc.tcl`). Their reference
-  pins are SS's choice, so at FF the top's shift hold reads 6 ps better than
-  with the project's SDC; the hand-off with them has run only on trial
-  sign-off folders.
-- Release 1.1's files.synth is release 1.0's netlist with module
-  `llr_former` from the patched synthesis, because synthesizing the whole
-  patched tile also changed `acs_array` and `sova_window`, whose RTL is
-  unchanged. The splice has not yet been proved equivalent.
-- The ECO stage destroys the wires of every signal net and routes the whole
-  block again on the kept guides (about 25 minutes for the top), because
-  routing only the changed nets left over 145,000 router markers. The tile's
-  ECO file has not been run; the tile needed no ECO.
-- The far-leaf clock buffers of `flow/mlse_top/leaves.tcl` sit halfway to
-  their flops, which left one flop 100 um from its buffer in run 6; the ECO
-  stage split that load. `duplicates` lists 36 pairs, among them the ECO's
-  far-load split and `leaves.tcl`, the tile's and the top's ECO sequences,
-  and the bump geometry of `abstract.tcl` and `bump_sources.tcl`.
-- Hold buffers did not fall with the clock fix (3,179 in run 6 against 3,099
-  in run 5): most sit on the top's flop-to-flop scan paths, repaired to a
-  30 ps margin at FF.
-- CI passed 17 of 17 checks in 1,457 s (24.3 minutes, over the aim of about
-  20) at commit a077ba0, whose cases are 8.1 MB and whose commit-reset sweep
-  is longer, in a fresh clone with an empty HOME on four cores beside the
-  ECO's routing runs; a run on six idle cores at that commit was not made.
-- CI took 922 s (17 checks, 15.4 minutes) at commit 6f13874 in a fresh
-  clone with an empty HOME on six cores, on an otherwise idle machine; it
-  now checks release 1.1's function. Earlier, CI took 1,295 s (14 checks, 21.6 minutes) in a fresh clone of aa6ef10 with
-  an empty HOME on six cores, beside the release run's tile flow on eight
-  others, against its aim of about 20 minutes. It took 1,099 s on an
-  otherwise idle machine at commit 4216116, before the top's testbench grew
-  by the commit-reset sweep.
+- The tile's setup slack is +5.6 ps at SS, on the wanted competitors' path
+  from the window's soft values through the winner's previous bit, an adder
+  and the minimum tree. The routed tile sits at 50.7% utilization, under
+  the 54% of the plan, because the outline still assumes 10% growth after
+  synthesis.
+- Sign-off's DRC runs the deck on a draw of windows: the tile's on 58 of
+  289, the top's on 562 of 2,808. No other draw has been run.
+- After a one-cycle ring reset in one phase of six, the status handshake
+  toggles its request every ring cycle and no longer holds the status word
+  steady while the request crosses; the capture comes at least about 5 ns
+  after the word is reloaded, so it rests on the ratio of the two clocks.
+- The Liberty views carry no OCV (`write_timing_model` ignores the SDC's
+  derates). The hand-off SDCs are plain OpenSTA constraints written on the
+  signed layout at SS (`flow/lib/plain_sdc.tcl`).
+- `duplicates` lists, among others, the two clamps of `rtl/acs_array.sv`
+  (the reliabilities' and the candidate differences'), two stimulus shapes of
+  `model/gen_cases.py` and two STATUS checks of the top bench.
+- CI was last run at commit c9d11c2 (17 checks). This commit's CI, with the
+  larger tile's flow through placement and the longer benches, has not been
+  timed.
 
 ## Tools
 
@@ -191,7 +170,7 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 | Command | What it does |
 |---|---|
 | `make ci` | every check of a landing (the test command of CI) |
-| `make signoff` | release 1.0 from a clean checkout to GDS, then release 1.1's ECO, its sign-off and the own checks on its data |
+| `make signoff` | both levels from a clean checkout to GDS, their sign-off and the own checks on the final data |
 | `RECORD=1 RELEASE=1 make signoff` | the release run: also records both sign-offs, runs `--release` and builds the hand-off views |
 | `make tile-final tile-views` | the tile from RTL to GDS and its views |
 | `make top-final` | the top from RTL to GDS on the tile's views |
@@ -199,28 +178,28 @@ Verilog, KLayout and Python 3. None of their files are copied here.
 | `make handoff` | the hand-off views of `mlse_top` into `build/handoff/`, read back once |
 | `make top-die-picture` | the picture of the routed die above |
 | `make cases` | the test cases from the reference model |
-| `make llr-source` | release 1.1's sources: the patches of `eco/llr_rounding` applied to a copy under `build/llr_rounding/source` |
-| `make llr-symmetry` | every scale and value through release 1.1's `llr_former` |
-| `make llr-tile-eco` | release 1.1's ECO stage on the routed release 1.0 tile (does not route yet) |
+| `make llr-symmetry` | every scale and value through `llr_former` |
 | `signoff run signoff/mlse_tile.toml` | the tile's sign-off |
 | `signoff run signoff/mlse_top.toml` | the top's sign-off (needs the tile's run under `build/signoff`) |
 
-`make signoff` now builds release 1.0 at both levels from a clean checkout,
-then release 1.1's ECO, signs off the 1.1 configurations and runs the own
-checks on the 1.1 data; it stops at the tile's ECO stage until that routes.
-For release 1.0, the same command (commit aa6ef10) took 26,781 s (7.4 hours) on this machine for release 1.0, with 19 checks
-passed and none failed (`runs/release_1_0.rst`), two hours of it in the top's
-DRC.
 `RECORD=1` writes both sign-off runs to `runs/signoff.csv`, and `RELEASE=1`
 adds a `--release` run of each level and builds the hand-off views from
 those runs. Each check leaves its log and verdict in `build/release/`.
 
+The LLR rounding of the specification was first made as an ECO on the
+routed release 1.0 databases. That ECO is not used by the present layout,
+which has the rounding in its RTL. Its scripts and patches stay in
+`eco/llr_rounding/` and run at commit c9d11c2, where `make llr-tile-eco`
+places the new cones but its routing ends with 4 router markers (run record
+`runs/release_1_1_eco.rst`).
+
 ## RTL freeze
 
-RTL is frozen at commit c947bf7, the last change that a report called for
-(one clock gate for each pair of target states in the branch-metric array,
-from the tile's clock insertion). A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+RTL is frozen at commit 1eefc14, the last change that a report called for
+(the STATUS and control handshakes against resets, after the wanted
+competitors of design review rows E1 to E6). A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Layout of the repository
 
@@ -232,6 +211,7 @@ report, a review or a failing test, named in its commit.
 | `tests/` | generated cases, the project's own simulations and target checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, grid, scan, clock, placement and routing scripts |
+| `eco/` | the rounding ECO on release 1.0, kept outside the build |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs, run records and pictures |

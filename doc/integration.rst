@@ -716,9 +716,12 @@ because the tile's is (``levels``); every other check of both passes. Of
 (240.8 ps from the pin and 43.5 ps of skew against 230 and 40), and the
 flat clock misses the plan's budgets for the tile pins (317.6 to 334.0 ps
 from the port, 16.4 ps apart) and the top's flops (10.1 ps after the tile
-flops), while insertion and skew pass their limits. ``signoff/pending``
-lists each of these with its figures (``mlse_tile:size:cells``,
-``clock-tile``, ``top-clock-tree``).
+flops), while insertion and skew pass their limits. Flat timing
+fails hold in ``shift`` at FF by 13.8 ps at ``scan_out[42]``, from the last
+flop of the top's ring chain, while ``func`` and ``shift`` at SS pass.
+``signoff/pending`` lists each of these with its figures
+(``mlse_tile:size:cells``, ``clock-tile``, ``top-clock-tree``,
+``flat-timing``).
 
 The following are left unchecked or only partly checked.
 

@@ -181,7 +181,7 @@ Own checks on this layout:
      - pass: SS setup +5.6 ps and hold +31.5 ps, FF setup +371.1 ps and hold
        +8.9 ps
    * - flat-timing, ``shift``
-     - started, not finished when this record was written
+     - SS pass (hold +31.5 ps); FF fail, hold -13.8 ps from ``ring_reset.reset_sync.sync_out`` to ``scan_out[42]``
    * - faults, sim-faults
      - pass (each check fails on its bad input)
    * - handoff

@@ -47,7 +47,7 @@ its figures.
 | clock skew, every flop of clk | 100 ps (40 in a tile) | 43.5 ps SS (missed), 39.9 TT, 39.2 FF | 79.1 ps SS, 65.2 TT, 64.3 FF (flat) | tests/targets clock-tile, clock-flat |
 | tile clock pins, spread | 15 ps | | 16.4 ps SS (missed), 15.2 TT (missed), 14.4 FF | tests/targets clock-flat |
 | top flops inside the tile flops' range | budget | | 502.0 to 581.1 ps against 511.6 to 571.0 ps at SS (missed) | tests/targets clock-flat |
-| flat timing across the hierarchy | met | | func SS setup +5.6 ps, hold +31.5 ps; func FF hold +8.9 ps, setup +371.1 ps; `shift` not finished | tests/targets flat-timing |
+| flat timing across the hierarchy | met | | func SS setup +5.6 ps, hold +31.5 ps; func FF hold +8.9 ps, setup +371.1 ps; shift SS passes (hold +31.5 ps), shift FF hold -13.8 ps at `scan_out[42]` (missed) | tests/targets flat-timing |
 | SLVT share of instances | 25% | 17.1% | 7.4% of the top's own, 16.9% of the die | tests/targets vt |
 | tile routed utilization | 54% | 50.7% | | make tile-check-final |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
@@ -90,7 +90,8 @@ Closed:
   insertion and skew at SS (581.1 and 79.1 ps against 590 and 100). Four-state
   reset simulation and scan shift through all 43 chains of the top's final
   netlist, the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to
-  1.96% against 3%), flat timing in `func` at SS and FF, and the checks'
+  1.96% against 3%), flat timing in `func` at SS and FF and in `shift` at SS,
+  and the checks'
   fault inputs (`make -f tests/targets/Makefile faults`,
   `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
 - Hand-off views: `make handoff` wrote the merged GDS, the LEF abstract,
@@ -109,10 +110,12 @@ Open, with its figure in `signoff/pending`:
   clock pins lie 317.6 to 334.0 ps after the port against 300 and 16.4 ps
   apart against 15, and the latest top flops lie 10.1 ps after the tile
   flops. The larger tile and die (164.16 um and 384 x 720 um) set these.
-- Flat timing in `shift`: the two `shift` sessions of `tests/targets flat-timing` (SS and FF)
-  were started on this layout but had not finished when these results were
-  committed, so flat timing in `shift` has no result here. Sign-off times
-  `shift` at both levels and passes it (top hold +7.4 ps at FF).
+- Flat timing in `shift` at FF (`flat-timing`): hold -13.8 ps from the
+  last flop of the top's ring chain (`ring_reset.reset_sync.sync_out`) to
+  `scan_out[42]`, against the port's budget. Sign-off's own `shift` hold
+  at FF passes (+7.4 ps) and does not time that output in the same way;
+  `func` at SS and FF and `shift` at SS pass. A hold buffer at that port in
+  the top's ECO stage is the next step.
 
 The layout of this run was not built in one pass of `make signoff`. The top
 was placed and routed on the tile's views written before the tile's ECO
@@ -155,9 +158,9 @@ Known weaknesses:
 - `duplicates` lists, among others, the two clamps of `rtl/acs_array.sv`
   (the reliabilities' and the candidate differences'), two stimulus shapes of
   `model/gen_cases.py` and two STATUS checks of the top bench.
-- CI was last run at commit c9d11c2 (17 checks). This commit's CI, with the
-  larger tile's flow through placement and the longer benches, has not been
-  timed.
+- CI (`.ci/run` in a fresh clone of commit 8ae933b with an empty HOME)
+  passed 15 of 15 checks in 1,205 s on 12 cores beside a flat timing run,
+  about the aim of 20 minutes.
 
 ## Tools
 

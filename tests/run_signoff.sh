@@ -52,7 +52,9 @@ if [ "$release" = 1 ]; then
   ) &
   top_release=$!
 fi
-check_after tile-signoff top-signoff verdict PASS taskset -c 0-7 signoff run signoff/mlse_top.toml "${record[@]}"
+# the top's sign-off reads the tile's run whatever its verdict, and counts
+# that verdict in its own check of the levels
+check_after top-build top-signoff verdict PASS taskset -c 0-7 signoff run signoff/mlse_top.toml "${record[@]}"
 check_after top-build top-clock make top-clock-report
 
 # own checks on the final data
@@ -70,7 +72,8 @@ if [ "$release" = 1 ]; then
   check_after top-release handoff make handoff HANDOFF_CPUS=0-7 \
     HANDOFF_TOP_SIGNOFF="$release_runs/mlse_top" HANDOFF_TILE_SIGNOFF="$release_runs/mlse_tile"
 else
-  check_after top-signoff handoff make handoff HANDOFF_CPUS=0-7
+  # from the sign-off runs, whatever their verdicts, which the summary gives
+  check_after top-build handoff make handoff HANDOFF_CPUS=0-7
 fi
 
 summary

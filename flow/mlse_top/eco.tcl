@@ -14,8 +14,20 @@ repair_design -slew_margin 20 -cap_margin 10
 # are repaired for hold against a minimum delay 20 ps lower.
 set sample_inputs [get_ports {smp_vld smp_i[*] smp_q[*]}]
 set_input_delay {*}$core_clock -min -20 $sample_inputs
+# The scan outputs are repaired against a minimum delay 20 ps higher: in
+# shift at FF, flat timing (every tile's flops in the mean clock arrival)
+# read scan_out[42], fed by the last flop of the top's ring chain, at
+# -13.8 ps, where the top's own sign-off, on the tiles' views, passed.
+for {set bit 0} {$bit < 43} {incr bit} {
+  set clock [expr {$bit in $ring_scan_bits ? $ring_clock : $core_clock}]
+  set_output_delay {*}$clock -min 20 [get_ports "scan_out\[$bit\]"]
+}
 repair_timing -hold -hold_margin 15
 set_input_delay {*}$core_clock -min 0 $sample_inputs
+for {set bit 0} {$bit < 43} {incr bit} {
+  set clock [expr {$bit in $ring_scan_bits ? $ring_clock : $core_clock}]
+  set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$bit\]"]
+}
 
 # The extracted parasitics leave the nets that the repairs create without
 # wires, and a repair buffer was then left driving 140 um. Those nets are

@@ -23,8 +23,11 @@ strip give 377 um, and four tile rows and three channels between the 12 um
 south and 6 um north margins give 700.56 um, both rounded up to the 48 um bump
 pitch.
 
-Both levels are built from the RTL, and the figures below are those of the
-run record *Wanted competitors*. The tile was routed to 50.7% utilization,
+Both levels are built from the RTL. The tile's figures below are those of
+the run record *Wanted competitors*, and the top's those of the run record
+*Top on the final tile views*, except the comparison of views with sign-off
+under Views, which was read on the hand-off views of the former and has not
+been read again. The tile was routed to 50.7% utilization,
 because the growth after synthesis came out below the 1.10 assumed. The
 block has not passed sign-off (Open items).
 
@@ -162,7 +165,7 @@ first data inputs of sign-off's SS setup and hold reports. Flat timing is
      -
    * - worst setup and hold of the block
      - ports only
-     - setup +80.6 ps, hold +7.4 ps (FF, ``shift``)
+     - setup +62.6 ps, hold +9.6 ps (FF, ``shift``)
      - setup +5.6 ps (inside tile 5, on the wanted competitors' path), hold +31.5 ps; across a tile's edge setup +44.9 ps (coefficients to tile 7)
 
 Against sign-off the view reads 61.8 ps (setup) and 36.0 ps (hold)
@@ -323,31 +326,31 @@ insertion and 100 ps of skew at every corner.
      - TT
      - FF
    * - insertion
-     - 581.1 ps
-     - 475.8 ps
-     - 428.3 ps
+     - 573.7 ps
+     - 477.2 ps
+     - 429.7 ps
    * - skew
-     - 79.1 ps
-     - 65.2 ps
-     - 64.3 ps
+     - 71.2 ps
+     - 66.0 ps
+     - 65.1 ps
    * - tile clock pins, spread
-     - 16.4 ps
-     - 15.2 ps
-     - 14.4 ps
+     - 19.3 ps
+     - 17.7 ps
+     - 16.7 ps
    * - tile's own skew, worst copy
      - 43.1 ps
      - 39.6 ps
      - 39.4 ps
    * - the top's own flops
-     - 839 flops, 502.0 to 581.1 ps
-     - 410.6 to 473.2 ps
-     - 364.0 to 416.8 ps
+     - 839 flops, 502.6 to 573.7 ps
+     - 411.2 to 466.6 ps
+     - 364.5 to 410.7 ps
 
 The budget puts the top's flops inside the tile flops' range. ``make
 top-clock-report`` reads the flow's own extraction, takes the tile flops from
 the view's clock tree paths, and places the top's flops at SS at
-512.2 to 591.8 ps
-against tile flops at 510.6 to 581.9 ps, so the latest top flops lie 9.9 ps after them, against the budget (``top-clock-tree`` in ``signoff/pending``). This report reads 591.8 ps of insertion at SS, while the flat check above reads 581.1 ps with sign-off's parasitics.
+512.9 to 584.6 ps
+against tile flops at 509.4 to 583.6 ps, so the latest top flops lie 1.0 ps after them, against the budget (``top-clock-tree`` in ``signoff/pending``). This report reads 584.6 ps of insertion at SS, while the flat check above reads 573.7 ps with sign-off's parasitics.
 
 The decoders and the channelizer are balanced against the clock at the
 block's port registers, because the port budgets count from there. Sign-off
@@ -714,14 +717,12 @@ the wanted competitors add about 23,000 cells), and the top's is OPEN only
 because the tile's is (``levels``); every other check of both passes. Of
 ``tests/targets``, ``clock-tile`` misses the plan's tile budgets at SS
 (240.8 ps from the pin and 43.5 ps of skew against 230 and 40), and the
-flat clock misses the plan's budgets for the tile pins (317.6 to 334.0 ps
-from the port, 16.4 ps apart) and the top's flops (10.1 ps after the tile
-flops), while insertion and skew pass their limits. Flat timing
-fails hold in ``shift`` at FF by 13.8 ps at ``scan_out[42]``, from the last
-flop of the top's ring chain, while ``func`` and ``shift`` at SS pass.
-``signoff/pending`` lists each of these with its figures
-(``mlse_tile:size:cells``, ``clock-tile``, ``top-clock-tree``,
-``flat-timing``).
+flat clock misses the plan's budgets for the tile pins (316.3 to 335.6 ps
+from the port, 19.3 ps apart) and the top's flops (7.7 ps before and 1.2 ps
+after the tile flops' range), while insertion and skew pass their limits.
+Flat timing passes in both modes at SS and FF. ``signoff/pending`` lists
+each of these with its figures (``mlse_tile:size:cells``, ``clock-tile``,
+``top-clock-tree``).
 
 The following are left unchecked or only partly checked.
 

@@ -209,3 +209,19 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 0 markers, DRC passes on the drawn windows
      - 1,743
+   * - :doc:`top_final_tile_views`, tile sign-off again
+     - sign-off, SIGNOFF OPEN (size), recorded
+     - +5.6
+     - 0
+     - +10.1
+     - 0
+     - 0 markers, DRC passes on the drawn windows
+     - 13,212
+   * - :doc:`top_final_tile_views`, top after its ECO stage
+     - sign-off, SIGNOFF OPEN (levels), recorded
+     - +62.6
+     - 0
+     - +9.6
+     - 0
+     - 0 markers, DRC passes on the drawn windows
+     - 1,746

@@ -13,7 +13,7 @@ hosts a configuration register ring on its own clock, and packs the results
 onto two valid-only streams. The design is implemented in ASAP7 with
 standard cells only.
 
-![Routed top: the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_wanted_competitors.png)
+![Routed top: the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_final_tile_views.png)
 
 ## Status
 
@@ -24,35 +24,37 @@ handshake repaired against core and ring resets. The tile (`mlse_tile`) is
 164.16 um square with 97,121 synthesized cells and 101,741 placed
 instances after its ECO stage, at 50.7% routed utilization. The top
 (`mlse_top`) is 384 x 720 um, with eight tiles at 8.64 um channels and
-4,264 synthesized cells of its own (11,789 placed). The figures below come
-from the runs of the run record `runs/wanted_competitors.rst`, built from
-the sources of commit 3e5fdff: tile sign-off OPEN on the size alone (26 checks passed), top sign-off
-OPEN on the tile's verdict alone (28 checks passed). Neither level is signed off, for the reasons under Open.
+4,264 synthesized cells of its own (11,770 placed). The figures below come
+from `RECORD=1 make signoff` at commit b85937f (run record
+`runs/top_final_tile_views.rst`; the tile's stages are those of
+`runs/wanted_competitors.rst`, from the sources of commit 3e5fdff): tile
+sign-off OPEN on the size alone (26 checks passed), top sign-off OPEN on the
+tile's verdict alone (28 checks passed), both recorded in
+`runs/signoff.csv`. Neither level is signed off, for the reasons under Open.
 No release has been made of this layout. Release 1.0 (commit aa6ef10,
 record `runs/release_1_0.rst`) is the last signed-off layout, of the
-design before the wanted competitors, and `runs/signoff.csv` still holds
-its figures.
+design before the wanted competitors.
 
 | Target | Limit | Tile | Top | Measured by |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +5.6 ps | +80.6 ps | sign-off |
-| hold, every corner and mode | 8 ps uncertainty | +10.1 ps | +7.4 ps | sign-off |
+| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +5.6 ps | +62.6 ps | sign-off |
+| hold, every corner and mode | 8 ps uncertainty | +10.1 ps | +9.6 ps | sign-off |
 | slew | 0.32 ns | passes | passes at every corner and mode | sign-off |
 | clock slew | 60 ps at TT | passes (27.6 ps worst) | passes (42.4 ps worst, 0 of 1,394 register clock pins over) | sign-off |
 | throughput | 850 Msym/s a pair, 6.8 Gsym/s | 850 Msym/s | 6,800 Msym/s | bench workload |
 | latency, sample port to LLR port | window depth + 16 | 21 cycles (depth + 9) | 25 cycles (depth + 13) | bench workload |
 | LLR calibration, wanted bits at LLR magnitudes from 8 | under 1% wrong in each bin of four (the specification's) | | 0.02% at 8 to 11 (2 of 8,823), 0 above | bench workload |
 | static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | VDD 0.300%, VSS 0.267% | top VDD 1.09%, VSS 1.30%; per placement VDD 1.58 to 1.74%, VSS 1.86 to 1.96% | sign-off, tests/targets ir |
-| clock insertion, every flop of clk | 590 ps | 240.8 ps from the tile pin at SS (budget 230, missed) | 581.1 ps SS, 475.8 TT, 428.3 FF (flat) | tests/targets clock-tile, clock-flat |
-| clock skew, every flop of clk | 100 ps (40 in a tile) | 43.5 ps SS (missed), 39.9 TT, 39.2 FF | 79.1 ps SS, 65.2 TT, 64.3 FF (flat) | tests/targets clock-tile, clock-flat |
-| tile clock pins, spread | 15 ps | | 16.4 ps SS (missed), 15.2 TT (missed), 14.4 FF | tests/targets clock-flat |
-| top flops inside the tile flops' range | budget | | 502.0 to 581.1 ps against 511.6 to 571.0 ps at SS (missed) | tests/targets clock-flat |
-| flat timing across the hierarchy | met | | func SS setup +5.6 ps, hold +31.5 ps; func FF hold +8.9 ps, setup +371.1 ps; shift SS passes (hold +31.5 ps), shift FF hold -13.8 ps at `scan_out[42]` (missed) | tests/targets flat-timing |
+| clock insertion, every flop of clk | 590 ps | 240.8 ps from the tile pin at SS (budget 230, missed) | 573.7 ps SS, 477.2 TT, 429.7 FF (flat) | tests/targets clock-tile, clock-flat |
+| clock skew, every flop of clk | 100 ps (40 in a tile) | 43.5 ps SS (missed), 39.9 TT, 39.2 FF | 71.2 ps SS, 66.0 TT, 65.1 FF (flat) | tests/targets clock-tile, clock-flat |
+| tile clock pins, spread | 15 ps | | 19.3 ps SS, 17.7 TT, 16.7 FF (missed) | tests/targets clock-flat |
+| top flops inside the tile flops' range | budget | | 502.6 to 573.7 ps against 510.3 to 572.5 ps at SS (missed) | tests/targets clock-flat |
+| flat timing across the hierarchy | met | | func SS setup +5.6 ps, hold +31.3 ps; func FF hold +10.1 ps, setup +384.6 ps; shift SS hold +31.3 ps, shift FF hold +10.1 ps | tests/targets flat-timing |
 | SLVT share of instances | 25% | 17.1% | 7.4% of the top's own, 16.9% of the die | tests/targets vt |
 | tile routed utilization | 54% | 50.7% | | make tile-check-final |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
 | DRC and LVS | clean | DRC passes on 58 of 289 windows that sign-off drew, LVS passes | DRC passes on 562 of 2,808 windows that sign-off drew, LVS passes | sign-off |
-| placed instances, without fill and taps | about 228,000 planned | 101,741 (size check: 90,379 cells against 81,000, open) | 11,789 own, 825,717 on the die | sign-off size, tests/targets vt |
+| placed instances, without fill and taps | about 228,000 planned | 101,741 (size check: 90,379 cells against 81,000, open) | 11,770 own, 825,698 on the die | sign-off size, tests/targets vt |
 | scan shift through every chain | every chain | 5 chains | 43 chains, 73,514 flops, 2,302 shift cycles | tests/sim scan-sim |
 | four-state reset simulation | no control output unknown | passes on the final netlist | passes on the final netlist | tests/sim reset-netlist |
 | workload power | 9 to 11 mW a tile estimated | 51.1 mW at TT | 414.4 mW at TT | sign-off |
@@ -81,16 +83,16 @@ Closed:
   (SIGNOFF OPEN). Its views are written one corner a session.
 - The top from RTL to GDS on the tile's views, with its ECO stage: floorplan on the 164.16 um tile (die
   384 x 720 um, 8.64 um channels), grid up to M9 fed under each bump pad,
-  clock trunk and H-tree, and the ECO stage (99 hold buffers). Every check
+  clock trunk and H-tree, and the ECO stage (69 hold buffers). Every check
   of its sign-off passes but `levels`, which is OPEN because the tile's run
   is.
 - Own checks on the final data: four-state reset simulation and scan shift
   through every chain of the tile, SLVT share (tile 17.1%, top's own 7.4%,
   die 16.9%), channels of 8.64 um with every tile R0, and flat clock
-  insertion and skew at SS (581.1 and 79.1 ps against 590 and 100). Four-state
+  insertion and skew at SS (573.7 and 71.2 ps against 590 and 100). Four-state
   reset simulation and scan shift through all 43 chains of the top's final
   netlist, the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to
-  1.96% against 3%), flat timing in `func` at SS and FF and in `shift` at SS,
+  1.96% against 3%), flat timing in `func` and `shift` at SS and FF,
   and the checks'
   fault inputs (`make -f tests/targets/Makefile faults`,
   `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
@@ -107,24 +109,16 @@ Open, with its figure in `signoff/pending`:
 - The plan's clock budgets, not the limits (`top-clock-tree`, `clock-tile`):
   at SS the tile's pin to flop insertion is 240.8 ps alone and 237 ps in the
   die against its budget of 230 ps, its skew 43 ps against 40, the tile
-  clock pins lie 317.6 to 334.0 ps after the port against 300 and 16.4 ps
-  apart against 15, and the latest top flops lie 10.1 ps after the tile
-  flops. The larger tile and die (164.16 um and 384 x 720 um) set these.
-- Flat timing in `shift` at FF (`flat-timing`): hold -13.8 ps from the
-  last flop of the top's ring chain (`ring_reset.reset_sync.sync_out`) to
-  `scan_out[42]`, against the port's budget. Sign-off's own `shift` hold
-  at FF passes (+7.4 ps) and does not time that output in the same way;
-  `func` at SS and FF and `shift` at SS pass. A hold buffer at that port in
-  the top's ECO stage is the next step.
+  clock pins lie 316.3 to 335.6 ps after the port against 300 and 19.3 ps
+  apart against 15, and the top's own flops reach 7.7 ps before and 1.2 ps
+  after the tile flops' range. The larger tile and die (164.16 um and
+  384 x 720 um) set these.
 
-The layout of this run was not built in one pass of `make signoff`. The top
-was placed and routed on the tile's views written before the tile's ECO
-stage, which changed no pin, outline or LEF (the abstract is the same file)
-but did change the tile's timing views and GDS. The top's sign-off read the
-views written after the ECO, and the tile cell in the top's GDS was replaced
-by the ECO tile's GDS (`eco/llr_rounding/replace_gds.py`) before it.
-`make signoff` now builds the tile's ECO ahead of its views, so a clean run
-builds the top on the final tile, but that run has not been made.
+The layout was built by `RECORD=1 make signoff` at commit b85937f, which
+rebuilt the top's routing, final and ECO stages on the tile's final views and
+GDS and reused every stage whose inputs were unchanged (the tile's, and the
+top's placement and clock tree, already built on those views). A build from
+an empty `build/` folder has not been run.
 
 Surviving mutants, each read against the RTL:
 - Tile survivor 16 sets a clamped candidate difference to 32 in place of 0

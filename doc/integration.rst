@@ -418,8 +418,9 @@ tile the control that its register holds. During a long core reset a tile's
 the ring registers to their defaults and sends the default control to every
 tile, so the host writes ``CONTROL`` again afterwards. It drops the ring words
 in flight and clears a pending commit, which is then carried out only if the
-core side had already taken it. The coefficient sets in use, the core
-pipeline and a control word that the core side may still capture are kept.
+core side had already taken it. The coefficient sets in use and the core
+pipeline are kept, and in ``func`` so is a control word that the core side
+may still capture.
 The interface specification, section Order of events, gives the outcome of
 each request that meets a reset.
 

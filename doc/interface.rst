@@ -350,6 +350,8 @@ the default control is waiting to be sent, so ``CONTROL`` writes are refused
 until it has been delivered, which takes at most 16 ``ring_clk`` cycles, and
 accepted again at most 24 ``ring_clk`` cycles after the reset stops acting,
 while the core domain is out of reset.
+With ``test_mode`` 1 and ``scan_en`` 0, the default control can take effect
+in the core domain while a ring reset still acts.
 
 An accepted write takes effect in the core domain at most 16 ``ring_clk``
 cycles later. From then on, samples are accepted with the new ``enable`` and

@@ -709,9 +709,9 @@ lowers the request, and the core side never acts on a request that it has not
 seen. A core reset after ``coef_ld`` but before the acknowledge repeats the
 load, because the acknowledge has not risen.
 
-Neither reset changes data that the other side can still capture. The control
-word is copied into a register without reset as its request rises, as the
-coefficient set is at a commit, so a ring reset that lowers the request
+In ``func``, neither reset changes data that the other side can still capture.
+The control word is copied into a register without reset as its request rises,
+as the coefficient set is at a commit, so a ring reset that lowers the request
 leaves the word in place while the core side may still see the request. The
 status request has no core reset, so a core reset never reloads the status
 word before its acknowledge has been seen, and ``STATUS`` reads the cleared

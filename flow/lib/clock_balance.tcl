@@ -67,3 +67,84 @@ proc add_delay {stage pin sinks target tolerance limit} {
   }
   return $added
 }
+
+# The tree builder can hang leaf buffers on a branch point far away, where
+# their wires slow every load of that point (port registers at the tile's
+# west edge, 54 to 94 um from their branch point, came 15 ps after every
+# other flop). For each tree buffer below port $clock with two or more
+# buffer loads over $distance um away, a copy of it on the same input net
+# drives them, placed midway between the buffer and their centroid. A single
+# far load stays, since a copy for it alone would come early.
+proc split_far_branches {clock distance} {
+  set block [ord::get_db_block]
+  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set buffers {}
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+
+  set split 0
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set far {}
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [$load getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] < 2} {
+      continue
+    }
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set count [llength $far]
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_far]
+    $copy setLocation [expr {($x + $sum_x / $count) / 2}] [expr {($y + $sum_y / $count) / 2}]
+    $copy setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block [$buffer getName]_far_net]
+    $branch setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $branch
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split
+  }
+  return $split
+}

@@ -7,8 +7,10 @@ set_wire_rc -clock -layer M5
 # The tree builder balances the branch-metric gates' subtrees against the
 # ungated tree only coarsely: they arrived 20 to 50 ps before the ungated
 # flops (tile skew 49.6 ps at SS against 40). After the tree is built, each
-# gate of clk whose flops come more than 5 ps before the ungated flops' mean
-# gets delay buffers ahead of its clock pin. Called from the POST_CTS hook.
+# gate of clk whose flops come more than 8 ps before the ungated flops' mean
+# gets delay buffers ahead of its clock pin. A buffer adds about 15 ps, so a
+# gate nearer than half of that stays as built. Called from the POST_CTS
+# hook.
 proc balance_gates {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -45,7 +47,7 @@ proc balance_gates {} {
       continue
     }
     set before [mean_arrival $sinks]
-    set added [add_delay $gate CLK $sinks $target 5 12]
+    set added [add_delay $gate CLK $sinks $target 8 12]
     incr total $added
     puts [format "balance: %s, %d flops from %.1f to %.1f ps, %d delay buffers" [$gate getName] \
       [llength $sinks] $before [mean_arrival $sinks] $added]

@@ -3,6 +3,9 @@
 set ::clock_tree_built 1
 source $::env(TILE_FLOW_SDC)
 
+# far leaf buffers get a copy of their branch point beside them
+puts "balance: [split_far_branches clk 45] tree buffers copied beside their far loads"
+
 # delay ahead of the early clock gates (flow/mlse_tile/clock.tcl); the
 # budgets are read again, since the mean arrival moves with them
 balance_gates

@@ -225,3 +225,19 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 0 markers, DRC passes on the drawn windows
      - 1,746
+   * - :doc:`mlse_tile_far_branches`, tile clock tree stage
+     - clock tree, repaired
+     - +6.0 (estimate)
+     - 0
+     - +15.0 (estimate)
+     - 
+     - 
+     - 4,912 hold buffers
+   * - :doc:`mlse_tile_far_branches`, global route
+     - global route, repaired
+     - +0.05
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 446 hold buffers

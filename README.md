@@ -31,7 +31,14 @@ from `RECORD=1 make signoff` at commit b85937f (run record
 sign-off OPEN on the size alone (26 checks passed), top sign-off OPEN on the
 tile's verdict alone (28 checks passed), both recorded in
 `runs/signoff.csv`. Neither level is signed off, for the reasons under Open.
-No release has been made of this layout. Release 1.0 (commit aa6ef10,
+Commit 190f7a3 changed the tile's clock tree stage for the plan's clock
+budgets (run record `runs/mlse_tile_far_branches.rst`). At that stage, on
+placement parasitics, the tile's pin to flop insertion at SS fell from
+251.0 to 239.6 ps and its skew from 38.6 to 34.6 ps. The tile was built
+again with it from an empty `build/` folder through global routing; its
+detailed routing, ECO stage, sign-off and views, and the top on them, have
+not been run to the end, so the figures below are those of the tile before
+that change. No release has been made of this layout. Release 1.0 (commit aa6ef10,
 record `runs/release_1_0.rst`) is the last signed-off layout, of the
 design before the wanted competitors.
 
@@ -107,18 +114,23 @@ Open, with its figure in `signoff/pending`:
   wanted competitors add about 23,000 cells (`mlse_tile:size:cells`). The
   limit predates the change, so it no longer states the tile's size.
 - The plan's clock budgets, not the limits (`top-clock-tree`, `clock-tile`):
-  at SS the tile's pin to flop insertion is 240.8 ps alone and 237 ps in the
-  die against its budget of 230 ps, its skew 43 ps against 40, the tile
-  clock pins lie 316.3 to 335.6 ps after the port against 300 and 19.3 ps
-  apart against 15, and the top's own flops reach 7.7 ps before and 1.2 ps
-  after the tile flops' range. The larger tile and die (164.16 um and
-  384 x 720 um) set these.
+  at SS the routed tile's pin to flop insertion is 240.8 ps alone and 237 ps
+  in the die against its budget of 230 ps, its skew 43 ps against 40, the
+  tile clock pins lie 316.3 to 335.6 ps after the port against 300 and
+  19.3 ps apart against 15, and the top's own flops reach 7.7 ps before and
+  1.2 ps after the tile flops' range. The larger tile and die (164.16 um and
+  384 x 720 um) set these. The tile's tree now copies branch points beside
+  far leaf buffers (commit 190f7a3), which took 11.4 ps off the insertion at
+  the clock tree stage, but the tile has not been routed and signed off with
+  it.
 
 The layout was built by `RECORD=1 make signoff` at commit b85937f, which
 rebuilt the top's routing, final and ECO stages on the tile's final views and
 GDS and reused every stage whose inputs were unchanged (the tile's, and the
-top's placement and clock tree, already built on those views). A build from
-an empty `build/` folder has not been run.
+top's placement and clock tree, already built on those views). At commit
+190f7a3 the tile's synthesis, floorplan, placement, clock tree and global
+routing were run from an empty `build/` folder (97,121 synthesized cells, as
+before); `make signoff` as a whole has not been run from an empty folder.
 
 Surviving mutants, each read against the RTL:
 - Tile survivor 16 sets a clamped candidate difference to 32 in place of 0
@@ -152,9 +164,10 @@ Known weaknesses:
 - `duplicates` lists, among others, the two clamps of `rtl/acs_array.sv`
   (the reliabilities' and the candidate differences'), two stimulus shapes of
   `model/gen_cases.py` and two STATUS checks of the top bench.
-- CI (`.ci/run` in a fresh clone of commit 8ae933b with an empty HOME)
-  passed 15 of 15 checks in 1,205 s on 12 cores beside a flat timing run,
-  about the aim of 20 minutes.
+- CI (`.ci/run` in a fresh clone of commit 190f7a3 with an empty HOME)
+  passed 15 of 15 checks in 2,891 s on 7 cores beside the tile's detailed
+  routing, over the aim of 20 minutes on so few cores (1,205 s on 12 cores
+  at commit 8ae933b).
 
 ## Tools
 

@@ -241,3 +241,11 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 
      - 446 hold buffers
+   * - :doc:`mlse_tile_far_branches`, routed
+     - GDS, before the ECO stage
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 

@@ -101,3 +101,31 @@ Global routing reached 0 overflow after three extra iterations, with
 677,730 um of wire. Its repair took setup from -30.7 to +0.05 ps, on the
 competitors' path into ``window/competitor_stage``, and put in 446 hold
 buffers, as the run before this change did (-30.9 to +1.0 ps).
+
+Detailed routing went from 32,070 violations after the first pass to 0
+after eight (4,376, 3,156, 61, 10, 7, 7, 0), in 1 hour 49 minutes on eight
+threads with 30.7 GB at most.
+
+Routed tile
+===========
+
+``make -f tests/targets/Makefile clock-tile`` on the routed tile before its
+ECO stage, with the flow's netlist and extracted parasitics
+(``6_final.v`` and ``6_final.spef``):
+
+::
+
+  FAIL pin to flop insertion        230.5 ps, limit 230.0 ps (252.6 ps at branch_metrics/magnitude_valid$_SDFF_PP0_/CLK less 22.1 ps at the pin)
+  PASS tile skew                     38.8 ps, limit  40.0 ps (213.8 to 252.6 ps)
+
+At TT it reads 185.7 ps and 35.1 ps, and at FF 163.4 ps and 33.4 ps, both
+passing. The tile before this change read 240.8 ps and 43.5 ps at SS after
+its ECO stage, on sign-off's parasitics, so the two figures rest on
+different extractions.
+
+Not run
+=======
+
+The tile's ECO stage, its views and sign-off, and the top on the new tile
+were not run. The clock-tile target was not run on sign-off's parasitics of
+this tile.

@@ -35,10 +35,11 @@ Commit 190f7a3 changed the tile's clock tree stage for the plan's clock
 budgets (run record `runs/mlse_tile_far_branches.rst`). At that stage, on
 placement parasitics, the tile's pin to flop insertion at SS fell from
 251.0 to 239.6 ps and its skew from 38.6 to 34.6 ps. The tile was built
-again with it from an empty `build/` folder through global routing; its
-detailed routing, ECO stage, sign-off and views, and the top on them, have
-not been run to the end, so the figures below are those of the tile before
-that change. No release has been made of this layout. Release 1.0 (commit aa6ef10,
+again with it from an empty `build/` folder to GDS (`make tile-final`), where
+the clock-tile target read 230.5 ps (0.5 ps over the budget) and 38.8 ps
+at SS on the flow's extracted parasitics. Its ECO stage, sign-off and views,
+and the top on them, have not been run, so the figures below are those of
+the tile before that change. No release has been made of this layout. Release 1.0 (commit aa6ef10,
 record `runs/release_1_0.rst`) is the last signed-off layout, of the
 design before the wanted competitors.
 
@@ -120,16 +121,16 @@ Open, with its figure in `signoff/pending`:
   19.3 ps apart against 15, and the top's own flops reach 7.7 ps before and
   1.2 ps after the tile flops' range. The larger tile and die (164.16 um and
   384 x 720 um) set these. The tile's tree now copies branch points beside
-  far leaf buffers (commit 190f7a3), which took 11.4 ps off the insertion at
-  the clock tree stage, but the tile has not been routed and signed off with
-  it.
+  far leaf buffers (commit 190f7a3): routed with it, before its ECO stage,
+  the tile reads 230.5 ps and 38.8 ps at SS, but it has not been through
+  its ECO stage and sign-off.
 
 The layout was built by `RECORD=1 make signoff` at commit b85937f, which
 rebuilt the top's routing, final and ECO stages on the tile's final views and
 GDS and reused every stage whose inputs were unchanged (the tile's, and the
 top's placement and clock tree, already built on those views). At commit
-190f7a3 the tile's synthesis, floorplan, placement, clock tree and global
-routing were run from an empty `build/` folder (97,121 synthesized cells, as
+190f7a3 the tile's stages from synthesis to GDS were run from an empty
+`build/` folder (97,121 synthesized cells, as
 before); `make signoff` as a whole has not been run from an empty folder.
 
 Surviving mutants, each read against the RTL:

@@ -308,7 +308,7 @@ Clock
 west edge, from the PLL beside the channelizer. A trunk runs to the centre of
 the tile array, and an H-tree of equal branches reaches the eight tile clock
 pins, which sit at the centre of each tile's south edge. The trunk and the
-H-tree are routed with double spacing on M5 to M7. The top's own flops
+H-tree are routed with double spacing on M6 and M7. The top's own flops
 hang on taps whose delay matches the tile insertion. ``ring_clk`` enters on
 the south edge 4.00 um from the west edge and drives the ring domain through
 the test clock mux.

@@ -35,6 +35,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = flow/mlse_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets on M6 and M7: on M5 to M7 the global router put every vertical
+# arm of the trunk and the H-tree on M5, whose wires have 1.5 times the
+# resistance of M7's, and the tile clock pins read 385 to 388 ps after
+# global routing against 337 to 340 ps on M6 and M7 (run record Top clock
+# on M6 and M7). The platform's global routing script reads this at the
+# floorplan.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # placement
 # The top's cells fill a few percent of the core, but those beside a tile
@@ -67,7 +74,6 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # routing
-export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/mlse_top/route_repair.tcl
 # the platform gives M8 and M9 no resistance, which stops the final drop analysis

@@ -2,21 +2,21 @@ name,figure,value
 mlse_tile,bench_latency_cycles,21
 mlse_tile,bench_sym_per_kcycle,1000
 mlse_tile,bench_window_depth,12
-mlse_tile,cell_area_um2,13212.3
+mlse_tile,cell_area_um2,13192.8
 mlse_tile,core_area_um2,26244
 mlse_tile,die_area_um2,26948.5
 mlse_tile,excepted_endpoints,96
 mlse_tile,exceptions,14
-mlse_tile,hold_slack_ns,0.010067
+mlse_tile,hold_slack_ns,0.011627
 mlse_tile,latency_over_window_cycles,9
 mlse_tile,max_delays_ns,1.176
 mlse_tile,period_ns,1.176
-mlse_tile,power_mw,51.1068
-mlse_tile,setup_slack_ns,0.005554
+mlse_tile,power_mw,51.0779
+mlse_tile,setup_slack_ns,0.004519
 mlse_tile,synth_cells,97121
 mlse_tile,throughput_msym_s,850
 mlse_tile,timed_endpoints,36236
-mlse_tile,wire_length_um,525966
+mlse_tile,wire_length_um,525832
 mlse_top,bench_latency_cycles,25
 mlse_top,bench_sym_per_kcycle,8000
 mlse_top,bench_window_depth,12

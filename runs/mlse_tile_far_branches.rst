@@ -123,9 +123,47 @@ passing. The tile before this change read 240.8 ps and 43.5 ps at SS after
 its ECO stage, on sign-off's parasitics, so the two figures rest on
 different extractions.
 
+ECO stage and sign-off
+======================
+
+``make tile-views`` ran the tile's ECO stage and wrote its views, 8,398 s
+on eight threads, with 32.7 GB at most in the ECO's detailed routing. The
+ECO printed::
+
+  eco before: slow setup 3.3 ps, hold 8.7 ps
+  eco before: fast setup 266.2 ps, hold -0.5 ps
+  eco before: 13 slew and 0 capacitance violations
+  eco: 0 buffers for far clock loads
+  eco: 874 hold buffers and 26 other new cells inserted, 1 cells resized
+  eco: router markers 32403 after the first pass, 0 at the end
+  eco after: slow setup 4.5 ps, hold 34.3 ps
+  eco after: fast setup 266.0 ps, hold 11.6 ps
+  eco after: 0 slew and 0 capacitance violations
+
+``signoff run signoff/mlse_tile.toml --record`` on cores 0 to 7 (1,904 s)
+ended::
+
+  SIGNOFF OPEN mlse_tile (not signed off): 26 passed; open: size; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +4.5 ps at SS, hold +11.6 ps at FF, 51.1 mW at TT, IR drop
+0.299%, 101,454 placed cells at 50.6% routed utilization, DRC passing on 58
+of 289 windows and mutants 28 of 30 and 20 of 20. ``make tile-check-final``
+passed.
+
+``make -f tests/targets/Makefile clock-tile TILE_RUN=build/signoff/mlse_tile``,
+on sign-off's netlist and parasitics::
+
+  FAIL pin to flop insertion        230.5 ps, limit 230.0 ps (252.3 ps at branch_metrics/magnitude_valid$_SDFF_PP0_/CLK less 21.8 ps at the pin)
+  PASS tile skew                     38.8 ps, limit  40.0 ps (213.5 to 252.3 ps)
+
+TT reads 185.7 and 35.2 ps and FF 163.4 and 33.5 ps, both passing. The
+same target on the flow's parasitics after the ECO gave the same figures.
+The ECO split no clock load, since its split works on clock slews over 55
+ps, and the latest flop's leaf net has none. The budget at SS stays missed
+by 0.5 ps (``clock-tile`` in ``signoff/pending``).
+
 Not run
 =======
 
-The tile's ECO stage, its views and sign-off, and the top on the new tile
-were not run. The clock-tile target was not run on sign-off's parasitics of
-this tile.
+The top on this tile is recorded in the run record *Top clock on M6 and
+M7*. No change was made for the 0.5 ps of the clock-tile budget.

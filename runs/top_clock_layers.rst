@@ -56,5 +56,71 @@ script that reads it runs at the floorplan; in the routing section a change
 of it would have rerun routing alone, without effect. The tile's setting
 (M4) still stands in its routing section.
 
-Not run in this trial: detailed routing, extraction and sign-off. The top
-built on the final tile views with this setting is recorded below once run.
+Not run in this trial: detailed routing, extraction and sign-off.
+
+Top on the final tile views
+===========================
+
+``make top-eco`` on the tile's final views (run record *Tile: copies of far
+branch points*) built the top from synthesis with this setting, on six
+threads (cores 8 to 13), in 7,548 s. Global routing reached 0 overflow, and
+its repair left setup at +74.6 ps in the flow's estimate. Detailed routing
+went from 1,701 violations after the first pass to 0 after five, with
+327,428 um of wire. The routed DEF puts every vertical arm of the trunk and
+the H-tree on M7 (``clock_trunk_2`` and ``clock_trunk_3`` 112 and 111 um,
+``clock_root`` 172 um, ``clock_branch_lower`` and ``clock_branch_upper`` 172
+um each) and the horizontal arms on M6. The ECO stage printed::
+
+  eco before: slow setup 72.8 ps, hold 39.4 ps
+  eco before: fast setup 343.1 ps, hold 4.3 ps
+  eco: 2 buffers for far clock loads
+  eco: 30 hold buffers and 20 other new cells inserted, 0 cells resized
+  eco: router markers 2093 after the first pass, 0 at the end
+  eco after: slow setup 66.6 ps, hold 38.2 ps
+  eco after: fast setup 334.8 ps, hold 12.5 ps
+  eco after: 18 register clock pins over 55 ps of slew
+
+The ECO's list of clock slews, on the flow's estimate, ends at 63.4 ps on
+``packer.wanted[7]``.
+
+``make top-clock-report``, on the flow's extracted parasitics without
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Run record *Top on the final tile views*
+     - This run
+   * - tile clock pins
+     - 316.3 to 335.6 ps
+     - 309.7 to 325.1 ps
+   * - pin spread
+     - 19.3 ps
+     - 15.3 ps
+   * - top flops
+     - 502.6 to 573.7 ps
+     - 497.3 to 576.0 ps
+   * - tile flops
+     - 510.3 to 572.5 ps
+     - 493.3 to 558.7 ps
+   * - insertion and skew, every flop
+     - 573.7 and 71.2 ps
+     - 576.0 and 82.7 ps
+
+At TT the pins read 255.6 to 268.6 ps (12.9 apart) and at FF 227.7 to
+239.1 ps (11.5 apart). The earlier figures were read by
+``tests/targets clock-flat`` on sign-off's parasitics, these on the flow's.
+
+After extraction the gain is 9 ps at the mean pin, not the 48 ps of global
+routing's estimate: the platform's layer resistances, which that estimate
+uses, set M5 at 1.5 times M7, and the extracted wires of the two layers lie
+closer. The pins still miss the plan's 300 ps, and their spread is 0.3 ps
+over its 15 ps. The top's own flops now end 17.3 ps after the tile flops,
+whose range moved 14 to 17 ps earlier with the pins and with the tile's shorter
+insertion (230.5 ps against 240.8). The top's taps were balanced at the
+clock tree stage to the pins' mean plus the middle of the tile view's
+insertion (209 ps) on placement parasitics, which read the pins at 352.8
+ps, 35 ps later than extraction does. The next step is to balance the taps
+on extracted parasitics in the ECO stage, or to take the tile flops' range
+rather than its middle as the target.

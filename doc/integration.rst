@@ -31,6 +31,12 @@ been read again. The tile was routed to 50.7% utilization,
 because the growth after synthesis came out below the 1.10 assumed. The
 block has not passed sign-off (Open items).
 
+A later layout of the same RTL has been built: the tile with copies of far
+clock branch points (run record *Tile: copies of far branch points*) and
+the top on its views with the trunk and H-tree on M6 and M7 (run record
+*Top clock on M6 and M7*). These notes have not been rewritten on it, and
+its hand-off views have not been written; the README gives its figures.
+
 Views
 =====
 
@@ -308,7 +314,7 @@ Clock
 west edge, from the PLL beside the channelizer. A trunk runs to the centre of
 the tile array, and an H-tree of equal branches reaches the eight tile clock
 pins, which sit at the centre of each tile's south edge. The trunk and the
-H-tree are routed with double spacing on M6 and M7. The top's own flops
+H-tree are routed with double spacing on M5 to M7. The top's own flops
 hang on taps whose delay matches the tile insertion. ``ring_clk`` enters on
 the south edge 4.00 um from the west edge and drives the ring domain through
 the test clock mux.

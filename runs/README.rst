@@ -249,3 +249,27 @@ global placement's final overflow, or global routing's once it runs.
      - 0
      - 0 router markers
      - 
+   * - :doc:`mlse_tile_far_branches`, after the ECO stage
+     - sign-off, SIGNOFF OPEN (size), recorded
+     - +4.5
+     - 0
+     - +11.6
+     - 0
+     - 0 markers, DRC passes on the drawn windows of two draws
+     - 13,193
+   * - :doc:`top_clock_layers`, trial on provisional tile views
+     - global route, two copies of one clock tree stage
+     - +0.3 (M5 to M7), -3.3 (M6 and M7)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - :doc:`top_clock_layers`, top after its ECO stage
+     - sign-off started, in DRC at the close of the session
+     - +66.6
+     - 0
+     - +12.5
+     - 0
+     - 0 markers, LVS passes, DRC not ended
+     - 

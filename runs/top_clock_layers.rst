@@ -124,3 +124,55 @@ insertion (209 ps) on placement parasitics, which read the pins at 352.8
 ps, 35 ps later than extraction does. The next step is to balance the taps
 on extracted parasitics in the ECO stage, or to take the tile flops' range
 rather than its middle as the target.
+
+Sign-off and own checks
+=======================
+
+``signoff run signoff/mlse_top.toml --record`` ran on all 15 cores from
+the top's ECO stage and the tile's recorded run. Every check it reached
+passed (lock, design, size, structure, placement, equiv, parasitics,
+electrical, slack, corners, bench, crossings, coverage, clocks,
+constrained, exceptions, sdc, rtl, gatesim, power, grid, macros, mutants,
+routing, ir and lvs), and DRC, 61 minutes after the run's start, had written reports for 303
+of its 562 windows; it was still running when the session closed, so the run gave no verdict and recorded
+nothing. Its timing files read setup +66.6 ps at SS (``coef[12]`` into tile
+7) and hold +12.5 ps at FF in both modes, and its drop files VDD 1.09% and
+VSS 1.30%. Its mutants left survivors 1, 10, 22, 26, 90 and 99, those of
+the earlier layout.
+
+``tests/targets clock-flat`` on its parasitics passed at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - insertion, every flop
+     - 566.4 ps
+     - 458.6 ps
+     - 402.1 ps
+   * - skew, every flop
+     - 78.0 ps
+     - 61.7 ps
+     - 52.8 ps
+   * - tile clock pins, spread
+     - 15.4 ps
+     - 12.9 ps
+     - 11.4 ps
+
+At SS the tile pins lie 307.5 to 322.8 ps from the port, each tile reads
+226.6 ps from its pin to its latest flop and 38.4 ps of skew, and the top's
+own flops span 488.5 to 566.4 ps against tile flops of 495.7 to 549.5 ps,
+7.2 ps before and 16.9 ps after them. Against the run record *Top on the
+final tile views*, the pins are 8.8 to 12.8 ps earlier and 3.9 ps closer
+together, and the top's latest flop is 15.7 ps further after the tile flops.
+
+The drop of every tile placement passed (VDD 1.58 to 1.74%, VSS 1.86 to
+1.96%), as did the SLVT share (die 17.0%), the floorplan, scan shift through
+all 43 chains of the top's final netlist and the 5 of the tile's (2,302
+shift cycles), and the tile's four-state reset simulation. Flat timing's
+first session (``func`` at SS) read setup +4.5 ps inside tile 0; its other
+sessions, the top's four-state reset simulation, the fault inputs and the
+hand-off views had not ended or were not started when the session closed.

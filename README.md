@@ -13,7 +13,7 @@ hosts a configuration register ring on its own clock, and packs the results
 onto two valid-only streams. The design is implemented in ASAP7 with
 standard cells only.
 
-![Routed top: the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_final_tile_views.png)
+![Routed top: the eight tiles with their units, the top's own logic by module in the strips, clock cells in black and the trunk and H-tree in red](runs/top_clock_layers.png)
 
 ## Status
 
@@ -21,51 +21,48 @@ Both levels were built again from RTL for the wanted competitors (the
 specification's sections Add-compare-select and Symbol decision and LLRs),
 with the LLR rounding half away from zero in the RTL and the STATUS
 handshake repaired against core and ring resets. The tile (`mlse_tile`) is
-164.16 um square with 97,121 synthesized cells and 101,741 placed
-instances after its ECO stage, at 50.7% routed utilization. The top
+164.16 um square with 97,121 synthesized cells and 101,454 placed
+instances after its ECO stage, at 50.6% routed utilization. The top
 (`mlse_top`) is 384 x 720 um, with eight tiles at 8.64 um channels and
-4,264 synthesized cells of its own (11,770 placed). The figures below come
-from `RECORD=1 make signoff` at commit b85937f (run record
-`runs/top_final_tile_views.rst`; the tile's stages are those of
-`runs/wanted_competitors.rst`, from the sources of commit 3e5fdff): tile
-sign-off OPEN on the size alone (26 checks passed), top sign-off OPEN on the
-tile's verdict alone (28 checks passed), both recorded in
-`runs/signoff.csv`. Neither level is signed off, for the reasons under Open.
-Commit 190f7a3 changed the tile's clock tree stage for the plan's clock
-budgets (run record `runs/mlse_tile_far_branches.rst`). At that stage, on
-placement parasitics, the tile's pin to flop insertion at SS fell from
-251.0 to 239.6 ps and its skew from 38.6 to 34.6 ps. The tile was built
-again with it from an empty `build/` folder to GDS (`make tile-final`), where
-the clock-tile target read 230.5 ps (0.5 ps over the budget) and 38.8 ps
-at SS on the flow's extracted parasitics. Its ECO stage, sign-off and views,
-and the top on them, have not been run, so the figures below are those of
-the tile before that change. No release has been made of this layout. Release 1.0 (commit aa6ef10,
-record `runs/release_1_0.rst`) is the last signed-off layout, of the
-design before the wanted competitors.
+11,496 placed instances of its own.
+
+The present layout: the tile's stages were built from an empty `build/`
+folder with the clock tree of commit 190f7a3 (copies of far branch points,
+run record `runs/mlse_tile_far_branches.rst`), then its ECO stage and views
+(`make tile-views`); the top was built from synthesis on those views with
+its clock nets on M6 and M7 (commit 37c9b1c, run record
+`runs/top_clock_layers.rst`, `make top-eco`). The later commits change run
+records, documents and the pending list only. The tile's sign-off
+(`signoff run signoff/mlse_tile.toml --record`) is OPEN on the size alone
+(26 checks passed) and is recorded in `runs/signoff.csv`. The top's sign-off was started on this layout and had not ended when the session closed; the top's sign-off figures in the table (setup, hold, slew, IR drop) were read from that run's timing and drop files, and the flat clock figures from `tests/targets clock-flat` on its parasitics.
+Neither level is signed off, for the reasons under Open. No release has
+been made of this layout. Release 1.0 (commit aa6ef10, record
+`runs/release_1_0.rst`) is the last signed-off layout, of the design before
+the wanted competitors.
 
 | Target | Limit | Tile | Top | Measured by |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +5.6 ps | +62.6 ps | sign-off |
-| hold, every corner and mode | 8 ps uncertainty | +10.1 ps | +9.6 ps | sign-off |
+| setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | +4.5 ps | +66.6 ps (coefficients to tile 7) | sign-off |
+| hold, every corner and mode | 8 ps uncertainty | +11.6 ps | +12.5 ps (FF, both modes) | sign-off |
 | slew | 0.32 ns | passes | passes at every corner and mode | sign-off |
-| clock slew | 60 ps at TT | passes (27.6 ps worst) | passes (42.4 ps worst, 0 of 1,394 register clock pins over) | sign-off |
+| clock slew | 60 ps at TT | passes (28.0 ps worst) | passes | sign-off |
 | throughput | 850 Msym/s a pair, 6.8 Gsym/s | 850 Msym/s | 6,800 Msym/s | bench workload |
 | latency, sample port to LLR port | window depth + 16 | 21 cycles (depth + 9) | 25 cycles (depth + 13) | bench workload |
 | LLR calibration, wanted bits at LLR magnitudes from 8 | under 1% wrong in each bin of four (the specification's) | | 0.02% at 8 to 11 (2 of 8,823), 0 above | bench workload |
-| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | VDD 0.300%, VSS 0.267% | top VDD 1.09%, VSS 1.30%; per placement VDD 1.58 to 1.74%, VSS 1.86 to 1.96% | sign-off, tests/targets ir |
-| clock insertion, every flop of clk | 590 ps | 240.8 ps from the tile pin at SS (budget 230, missed) | 573.7 ps SS, 477.2 TT, 429.7 FF (flat) | tests/targets clock-tile, clock-flat |
-| clock skew, every flop of clk | 100 ps (40 in a tile) | 43.5 ps SS (missed), 39.9 TT, 39.2 FF | 71.2 ps SS, 66.0 TT, 65.1 FF (flat) | tests/targets clock-tile, clock-flat |
-| tile clock pins, spread | 15 ps | | 19.3 ps SS, 17.7 TT, 16.7 FF (missed) | tests/targets clock-flat |
-| top flops inside the tile flops' range | budget | | 502.6 to 573.7 ps against 510.3 to 572.5 ps at SS (missed) | tests/targets clock-flat |
-| flat timing across the hierarchy | met | | func SS setup +5.6 ps, hold +31.3 ps; func FF hold +10.1 ps, setup +384.6 ps; shift SS hold +31.3 ps, shift FF hold +10.1 ps | tests/targets flat-timing |
-| SLVT share of instances | 25% | 17.1% | 7.4% of the top's own, 16.9% of the die | tests/targets vt |
-| tile routed utilization | 54% | 50.7% | | make tile-check-final |
+| static IR drop per rail | 3% at 1.25 x peak (tile 0.4%, top 2.0%) | VDD 0.299%, VSS 0.266% | top VDD 1.09%, VSS 1.30%; per placement VDD 1.58 to 1.74%, VSS 1.86 to 1.96% | sign-off, tests/targets ir |
+| clock insertion, every flop of clk | 590 ps | 230.5 ps from the tile pin at SS (budget 230, missed by 0.5 ps) | 566.4 ps SS, 458.6 TT, 402.1 FF (flat); in the die the tile reads 226.6 ps from its pin at SS | tests/targets clock-tile, clock-flat |
+| clock skew, every flop of clk | 100 ps (40 in a tile) | 38.8 ps SS, 35.2 TT, 33.5 FF | 78.0 ps SS, 61.7 TT, 52.8 FF (flat) | tests/targets clock-tile, clock-flat |
+| tile clock pins, spread | 15 ps | | 15.4 ps SS (missed), 12.9 TT, 11.4 FF; 307.5 to 322.8 ps from the port at SS against the budget of 300 (missed) | tests/targets clock-flat |
+| top flops inside the tile flops' range | budget | | 488.5 to 566.4 ps against 495.7 to 549.5 ps at SS (missed) | tests/targets clock-flat |
+| flat timing across the hierarchy | met | | func SS setup +4.5 ps (inside tile 0); its hold and the FF and shift sessions had not ended at the close of the session | tests/targets flat-timing |
+| SLVT share of instances | 25% | 17.1% | 7.5% of the top's own, 17.0% of the die | tests/targets vt |
+| tile routed utilization | 54% | 50.6% | | make tile-check-final |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
-| DRC and LVS | clean | DRC passes on 58 of 289 windows that sign-off drew, LVS passes | DRC passes on 562 of 2,808 windows that sign-off drew, LVS passes | sign-off |
-| placed instances, without fill and taps | about 228,000 planned | 101,741 (size check: 90,379 cells against 81,000, open) | 11,770 own, 825,698 on the die | sign-off size, tests/targets vt |
+| DRC and LVS | clean | DRC passes on 58 of 289 windows in each of two draws (seeds 1 and 2), LVS passes | LVS passes; DRC had run on 303 of the 562 windows that sign-off drew when the session closed, with no verdict | sign-off |
+| placed instances, without fill and taps | about 228,000 planned | 101,454 (size check: 90,379 cells against 81,000, open) | 11,496 own, 823,128 on the die | sign-off size, tests/targets vt |
 | scan shift through every chain | every chain | 5 chains | 43 chains, 73,514 flops, 2,302 shift cycles | tests/sim scan-sim |
-| four-state reset simulation | no control output unknown | passes on the final netlist | passes on the final netlist | tests/sim reset-netlist |
-| workload power | 9 to 11 mW a tile estimated | 51.1 mW at TT | 414.4 mW at TT | sign-off |
+| four-state reset simulation | no control output unknown | passes on the final netlist | not finished in the session | tests/sim reset-netlist |
+| workload power | 9 to 11 mW a tile estimated | 51.1 mW at TT | not read (the run's report had not been written) | sign-off |
 
 ## What is closed and what is open
 
@@ -83,30 +80,21 @@ Closed:
 - A core reset no longer stops the renewal of STATUS or changes the held
   status word under its capture, and a ring reset no longer changes the
   control word under its capture. Both benches test it.
-- Mutants: tile 28 of 30 and 20 of 20, top 26 of 30 and 18 of 20, in the
-  sign-off runs of this layout. The survivors are listed below.
+- Mutants: tile 28 of 30 and 20 of 20 in its recorded sign-off and 27 of
+  30 and 20 of 20 in a second draw (`--seed 2`); top 26 of 30 and 18 of 20 in its sign-off run, with the survivors of the earlier layout. The
+  survivors are listed below.
 - The tile from RTL to GDS, with a scripted ECO stage on the routed database
-  (956 hold buffers, 13 slew buffers, every wire routed again on the kept
-  guides, 0 router markers). Its sign-off passes every check but the size
-  (SIGNOFF OPEN). Its views are written one corner a session.
-- The top from RTL to GDS on the tile's views, with its ECO stage: floorplan on the 164.16 um tile (die
-  384 x 720 um, 8.64 um channels), grid up to M9 fed under each bump pad,
-  clock trunk and H-tree, and the ECO stage (69 hold buffers). Every check
-  of its sign-off passes but `levels`, which is OPEN because the tile's run
-  is.
-- Own checks on the final data: four-state reset simulation and scan shift
-  through every chain of the tile, SLVT share (tile 17.1%, top's own 7.4%,
-  die 16.9%), channels of 8.64 um with every tile R0, and flat clock
-  insertion and skew at SS (573.7 and 71.2 ps against 590 and 100). Four-state
-  reset simulation and scan shift through all 43 chains of the top's final
-  netlist, the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to
-  1.96% against 3%), flat timing in `func` and `shift` at SS and FF,
-  and the checks'
-  fault inputs (`make -f tests/targets/Makefile faults`,
-  `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
-- Hand-off views: `make handoff` wrote the merged GDS, the LEF abstract,
-  Liberty at SS, TT and FF, netlists, SPEF and plain SDC from the sign-off
-  runs of this layout into `build/handoff/` and read each back.
+  (874 hold buffers, every signal wire routed again on the kept guides, 0
+  router markers). Its sign-off passes every check but the size (SIGNOFF
+  OPEN). Its views are written one corner a session.
+- The top from RTL to GDS on the tile's views, with its ECO stage: floorplan
+  on the 164.16 um tile (die 384 x 720 um, 8.64 um channels), grid up to M9
+  fed under each bump pad, clock trunk and H-tree on M6 and M7, and the ECO
+  stage (30 hold buffers, 2 buffers for far clock loads, 0 router markers).
+  Its sign-off (`signoff run signoff/mlse_top.toml --record`, all 15 cores) passed every check it had reached, lvs included, and was still in DRC when the session closed, so the top has no verdict on this layout and its figures are not recorded.
+- Own checks on the present layout: SLVT share (tile 17.1%, top's own 7.5%,
+  die 17.0%), channels of 8.64 um with every tile R0, the tile's routed
+  utilization (50.6%), flat clock insertion and skew at SS, TT and FF (566.4 and 78.0 ps at SS against 590 and 100), the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to 1.96% against 3%), scan shift through all 43 chains of the top's final netlist and the 5 of the tile's, and the four-state reset simulation of the tile's final netlist.
 - Integration notes for the chip team (`doc/integration.rst`).
 
 Open, with its figure in `signoff/pending`:
@@ -114,24 +102,11 @@ Open, with its figure in `signoff/pending`:
   against at most 81,000 for the locked ceiling of 54,000, because the
   wanted competitors add about 23,000 cells (`mlse_tile:size:cells`). The
   limit predates the change, so it no longer states the tile's size.
-- The plan's clock budgets, not the limits (`top-clock-tree`, `clock-tile`):
-  at SS the routed tile's pin to flop insertion is 240.8 ps alone and 237 ps
-  in the die against its budget of 230 ps, its skew 43 ps against 40, the
-  tile clock pins lie 316.3 to 335.6 ps after the port against 300 and
-  19.3 ps apart against 15, and the top's own flops reach 7.7 ps before and
-  1.2 ps after the tile flops' range. The larger tile and die (164.16 um and
-  384 x 720 um) set these. The tile's tree now copies branch points beside
-  far leaf buffers (commit 190f7a3): routed with it, before its ECO stage,
-  the tile reads 230.5 ps and 38.8 ps at SS, but it has not been through
-  its ECO stage and sign-off.
+- The plan's clock budgets, not the limits (`clock-tile`,
+  `top-clock-tree`): at SS the tile's pin to flop insertion is 230.5 ps
+  against 230 (its skew, 38.8 ps, meets its 40), the tile clock pins lie 307.5 to 322.8 ps after the port against 300 and 15.4 ps apart against 15, and the top's own flops reach 7.2 ps before and 16.9 ps after the tile flops' range (flat, on sign-off's parasitics). In the die the tile's pin to flop insertion is 226.6 ps and its skew 38.4 ps, both within their budgets. The top's taps were balanced on placement parasitics, which read the tile pins 35 ps later than extraction does (run record `runs/top_clock_layers.rst`).
 
-The layout was built by `RECORD=1 make signoff` at commit b85937f, which
-rebuilt the top's routing, final and ECO stages on the tile's final views and
-GDS and reused every stage whose inputs were unchanged (the tile's, and the
-top's placement and clock tree, already built on those views). At commit
-190f7a3 the tile's stages from synthesis to GDS were run from an empty
-`build/` folder (97,121 synthesized cells, as
-before); `make signoff` as a whole has not been run from an empty folder.
+Not run on the present layout or not ended when the session closed: the top's sign-off verdict (DRC was running), flat timing after its first session, the top's four-state reset simulation, the checks' fault inputs, the hand-off views and the integration notes' figures (which are those of the layout built at commit b85937f). `make signoff` as a whole has not been run from an empty folder; its steps were run one by one as listed in the run records.
 
 Surviving mutants, each read against the RTL:
 - Tile survivor 16 sets a clamped candidate difference to 32 in place of 0
@@ -147,14 +122,28 @@ Surviving mutants, each read against the RTL:
   of `rtl/acs_array.sv`, which sign-off proves equivalent in the tile's own
   draw). None has a test that catches it.
 
+- The tile's second draw (`--seed 2`, not recorded) left survivors 3, 9
+  and 27, which no test catches yet. Survivor 3 compares the competitor
+  source with the window winner of state 4 with bit 0 forced to 1, so an
+  even winner's own candidate is not excluded; a directed case is needed.
+  Survivor 9 holds the test enable of the status hold register's clock gate
+  at 1, so the held status word reloads while a request is raised; the
+  register-transfer benches see only whole words, and an assertion that the
+  held word stays steady while the request is high would catch it.
+  Survivor 27 inverts the lower clamp of one branch-metric partial sum
+  (`rtl/bm_array.sv`, `partial_plus_i`) and was not read further.
+
 Known weaknesses:
-- The tile's setup slack is +5.6 ps at SS, on the wanted competitors' path
+- The tile's setup slack is +4.5 ps at SS, on the wanted competitors' path
   from the window's soft values through the winner's previous bit, an adder
-  and the minimum tree. The routed tile sits at 50.7% utilization, under
+  and the minimum tree. The routed tile sits at 50.6% utilization, under
   the 54% of the plan, because the outline still assumes 10% growth after
   synthesis.
 - Sign-off's DRC runs the deck on a draw of windows: the tile's on 58 of
-  289, the top's on 562 of 2,808. No other draw has been run.
+  289 in each of two draws, the top's on one draw of 562 of 2,808.
+- The tile's `MIN_CLK_ROUTING_LAYER` (M4) stands in the routing section of
+  its configuration, whose hash does not rebuild the floorplan where the
+  platform reads it; the top's now stands in its floorplan section.
 - After a one-cycle ring reset in one phase of six, the status handshake
   toggles its request every ring cycle and no longer holds the status word
   steady while the request crosses; the capture comes at least about 5 ns

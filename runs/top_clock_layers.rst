@@ -172,7 +172,10 @@ together, and the top's latest flop is 15.7 ps further after the tile flops.
 The drop of every tile placement passed (VDD 1.58 to 1.74%, VSS 1.86 to
 1.96%), as did the SLVT share (die 17.0%), the floorplan, scan shift through
 all 43 chains of the top's final netlist and the 5 of the tile's (2,302
-shift cycles), and the tile's four-state reset simulation. Flat timing's
-first session (``func`` at SS) read setup +4.5 ps inside tile 0; its other
-sessions, the top's four-state reset simulation, the fault inputs and the
-hand-off views had not ended or were not started when the session closed.
+shift cycles), and the four-state reset simulation of both final netlists.
+Flat timing's first session (``func`` at SS) passed with setup +4.5 ps
+inside tile 0 and hold +36.8 ps. The checks' fault inputs (``make -f
+tests/targets/Makefile faults`` and ``make -f tests/sim/Makefile
+sim-faults``) each failed on their bad inputs, as they must. Flat timing's
+other sessions had not ended and the hand-off views were not started when
+the session closed; DRC had then written reports for 454 of 562 windows.

@@ -54,14 +54,14 @@ the wanted competitors.
 | clock skew, every flop of clk | 100 ps (40 in a tile) | 38.8 ps SS, 35.2 TT, 33.5 FF | 78.0 ps SS, 61.7 TT, 52.8 FF (flat) | tests/targets clock-tile, clock-flat |
 | tile clock pins, spread | 15 ps | | 15.4 ps SS (missed), 12.9 TT, 11.4 FF; 307.5 to 322.8 ps from the port at SS against the budget of 300 (missed) | tests/targets clock-flat |
 | top flops inside the tile flops' range | budget | | 488.5 to 566.4 ps against 495.7 to 549.5 ps at SS (missed) | tests/targets clock-flat |
-| flat timing across the hierarchy | met | | func SS setup +4.5 ps (inside tile 0); its hold and the FF and shift sessions had not ended at the close of the session | tests/targets flat-timing |
+| flat timing across the hierarchy | met | | func SS setup +4.5 ps (inside tile 0), hold +36.8 ps; the FF and shift sessions had not ended at the close of the session | tests/targets flat-timing |
 | SLVT share of instances | 25% | 17.1% | 7.5% of the top's own, 17.0% of the die | tests/targets vt |
 | tile routed utilization | 54% | 50.6% | | make tile-check-final |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
-| DRC and LVS | clean | DRC passes on 58 of 289 windows in each of two draws (seeds 1 and 2), LVS passes | LVS passes; DRC had run on 303 of the 562 windows that sign-off drew when the session closed, with no verdict | sign-off |
+| DRC and LVS | clean | DRC passes on 58 of 289 windows in each of two draws (seeds 1 and 2), LVS passes | LVS passes; DRC had written reports for 454 of the 562 windows that sign-off drew when the session closed, with no verdict | sign-off |
 | placed instances, without fill and taps | about 228,000 planned | 101,454 (size check: 90,379 cells against 81,000, open) | 11,496 own, 823,128 on the die | sign-off size, tests/targets vt |
 | scan shift through every chain | every chain | 5 chains | 43 chains, 73,514 flops, 2,302 shift cycles | tests/sim scan-sim |
-| four-state reset simulation | no control output unknown | passes on the final netlist | not finished in the session | tests/sim reset-netlist |
+| four-state reset simulation | no control output unknown | passes on the final netlist | passes on the final netlist | tests/sim reset-netlist |
 | workload power | 9 to 11 mW a tile estimated | 51.1 mW at TT | not read (the run's report had not been written) | sign-off |
 
 ## What is closed and what is open
@@ -94,7 +94,7 @@ Closed:
   Its sign-off (`signoff run signoff/mlse_top.toml --record`, all 15 cores) passed every check it had reached, lvs included, and was still in DRC when the session closed, so the top has no verdict on this layout and its figures are not recorded.
 - Own checks on the present layout: SLVT share (tile 17.1%, top's own 7.5%,
   die 17.0%), channels of 8.64 um with every tile R0, the tile's routed
-  utilization (50.6%), flat clock insertion and skew at SS, TT and FF (566.4 and 78.0 ps at SS against 590 and 100), the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to 1.96% against 3%), scan shift through all 43 chains of the top's final netlist and the 5 of the tile's, and the four-state reset simulation of the tile's final netlist.
+  utilization (50.6%), flat clock insertion and skew at SS, TT and FF (566.4 and 78.0 ps at SS against 590 and 100), the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to 1.96% against 3%), scan shift through all 43 chains of the top's final netlist and the 5 of the tile's, the four-state reset simulation of both final netlists, and flat timing in `func` at SS, and the checks' fault inputs (`make -f tests/targets/Makefile faults`, `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
 - Integration notes for the chip team (`doc/integration.rst`).
 
 Open, with its figure in `signoff/pending`:
@@ -106,7 +106,7 @@ Open, with its figure in `signoff/pending`:
   `top-clock-tree`): at SS the tile's pin to flop insertion is 230.5 ps
   against 230 (its skew, 38.8 ps, meets its 40), the tile clock pins lie 307.5 to 322.8 ps after the port against 300 and 15.4 ps apart against 15, and the top's own flops reach 7.2 ps before and 16.9 ps after the tile flops' range (flat, on sign-off's parasitics). In the die the tile's pin to flop insertion is 226.6 ps and its skew 38.4 ps, both within their budgets. The top's taps were balanced on placement parasitics, which read the tile pins 35 ps later than extraction does (run record `runs/top_clock_layers.rst`).
 
-Not run on the present layout or not ended when the session closed: the top's sign-off verdict (DRC was running), flat timing after its first session, the top's four-state reset simulation, the checks' fault inputs, the hand-off views and the integration notes' figures (which are those of the layout built at commit b85937f). `make signoff` as a whole has not been run from an empty folder; its steps were run one by one as listed in the run records.
+Not run on the present layout or not ended when the session closed: the top's sign-off verdict (DRC was running), flat timing after its first session, the hand-off views and the integration notes' figures (which are those of the layout built at commit b85937f). `make signoff` as a whole has not been run from an empty folder; its steps were run one by one as listed in the run records.
 
 Surviving mutants, each read against the RTL:
 - Tile survivor 16 sets a clamped candidate difference to 32 in place of 0

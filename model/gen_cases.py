@@ -469,6 +469,10 @@ def tile_gaps(depth):
     return run, carriers
 
 
+STATUS_RESETS = 24
+STATUS_RESET_CYCLES = (80, 160)
+
+
 def tile_core_reset(depth):
     run = TileRun("core_reset", 1104)
     channel = random_channel(run.rng)
@@ -504,7 +508,15 @@ def tile_core_reset(depth):
     run.idle(6)
     run.idle(1, rst_n=0)
     after_reset()
-    traffic(5000 - len(run.cycles) - TAIL_CYCLES)
+
+    # resets at assorted phases of the STATUS renewal, each long enough for
+    # the testbench's STATUS reads around its start
+    for _ in range(STATUS_RESETS):
+        traffic(run.rng.randrange(150, 400))
+        for _ in range(run.rng.randrange(*STATUS_RESET_CYCLES)):
+            run.add(1, carriers.next()[0], rst_n=0)
+        after_reset()
+    traffic(300)
     run.idle(TAIL_CYCLES)
     return run, carriers
 

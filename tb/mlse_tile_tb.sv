@@ -172,14 +172,86 @@ module mlse_tile_tb;
     batch_run();
   endtask
 
+  // STATUS read in every ring cycle around the start of a core reset. A
+  // renewal carries the word that the core side held when it raised its
+  // request, and the ring side loads it two ring_clk edges after its first
+  // synchronizer flop has taken the request. No read served in a ring cycle
+  // that starts less than 20 ns after the tile registers the reset pin can
+  // therefore show the cleared core side.
+  localparam int STATUS_LEAD_CYCLES = 20;
+  localparam int STATUS_READS = 6;
+  localparam real STATUS_HOLD_NS = 20.0;
+
+  task automatic status_around_reset(input int fall, output int cleared);
+    realtime change;
+    realtime starts [$];
+    int unsigned sent [$];
+    int unsigned put_cycle;
+    int early;
+    logic [27:0] word;
+    logic [27:0] served;
+    logic [27:0] result;
+
+    early = 0;
+    cleared = 0;
+    change = stream_start + (fall + 0.5) * period_ns;
+    if (cycle > fall - STATUS_LEAD_CYCLES) begin
+      fail($sformatf("bench: STATUS reads around the core reset of line %0d start too late", fall));
+      return;
+    end
+    wait (cycle >= fall - STATUS_LEAD_CYCLES);
+
+    // a word's ring cycle starts at the ring_clk rise before the fall that puts it
+    word = ring_word(1'b0, 0, 1, 16'h0);
+    served = ring_after(word, 1'b1, 16'h0);
+    for (int i = 0; i < STATUS_READS; i++) begin
+      ring_put(word, 1'b1, 1'b0, put_cycle);
+      sent.push_back(put_cycle);
+      starts.push_back($realtime - 5.0);
+    end
+
+    foreach (sent[i]) begin
+      ring_result(sent[i] + RING_STOPS, result);
+      if (result[27:16] != served[27:16]) begin
+        fail($sformatf("STATUS around the core reset of line %0d: read in ring cycle %0d came back as %h",
+                       fall, sent[i], result));
+      end else if (starts[i] < change + STATUS_HOLD_NS) begin
+        early = early + (starts[i] >= change);
+        if (result[15:0] != status_value) begin
+          fail($sformatf("STATUS around the core reset of line %0d: read in ring cycle %0d, starting %0.3f ns after the reset pin was registered, returned %h, expected %h",
+                         fall, sent[i], starts[i] - change, result[15:0], status_value));
+        end
+      end else if (result[15:0] == 16'h1002) begin
+        cleared = cleared + 1;
+      end else if (result[15:0] != status_value) begin
+        fail($sformatf("STATUS around the core reset of line %0d: read in ring cycle %0d returned %h, not %h or 1002",
+                       fall, sent[i], result[15:0], status_value));
+      end
+    end
+    if (early == 0 || starts[$] < change + STATUS_HOLD_NS) begin
+      fail($sformatf("bench: STATUS reads around the core reset of line %0d miss the 20 ns after it", fall));
+    end
+  endtask
+
   task automatic script_core_reset();
     int falls [$];
     int rises [$];
     int taken;
+    int cleared;
+    int watched;
+    int renewed;
 
     find_core_resets(falls, rises);
+    watched = 0;
+    renewed = 0;
 
     foreach (falls[i]) begin
+      if (rises[i] - falls[i] >= 80) begin
+        status_around_reset(falls[i], cleared);
+        watched = watched + 1;
+        renewed = renewed + (cleared > 0);
+      end
+
       wait (cycle >= falls[i]);
       if (rises[i] - falls[i] >= 40) begin
         batch_read("CONTROL during a core reset", 0, 0, control_value);
@@ -200,6 +272,11 @@ module mlse_tile_tb;
       batch_run();
       ring_poll("STATUS after a core reset", 0, 1, status_value, 16'hffff, 40, taken);
       $display("core reset ending in cycle %0d: configured again within %0d ring cycles", rises[i], taken);
+    end
+
+    $display("STATUS read around %0d core resets, the cleared word in the last reads of %0d", watched, renewed);
+    if (watched < 20) begin
+      fail($sformatf("core_reset stimulus holds %0d core resets of 80 cycles or more, not 20", watched));
     end
   endtask
 

@@ -360,8 +360,11 @@ use the old ``scale`` is not specified. An accepted write leaves ``CONTROL``
 busy for at most 16 ``ring_clk`` cycles while the core domain is out of reset.
 
 ``STATUS`` is a copy of the core side, renewed continuously. It reflects a
-change of the core side at most 16 ``ring_clk`` cycles later. A ring reset
-clears it until the next renewal.
+change of the core side at most 16 ``ring_clk`` cycles later, and never in a
+read served in a ``ring_clk`` cycle that starts less than 20 ns (two cycles)
+after the change, because each renewal carries the word that the core side
+held when it requested the renewal. A ring reset clears it until the next
+renewal.
 
 Top registers
 =============

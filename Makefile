@@ -104,8 +104,12 @@ $(call stamps,mlse_tile)/final.done: $(call stamps,mlse_tile)/route.done
 
 # one Liberty view a corner, each from a session with that corner alone
 tile_views := build/mlse_tile/views
-$(call stamps,mlse_tile)/views.done: $(call stamps,mlse_tile)/eco.done flow/mlse_tile/views.tcl \
-  constraints/mlse_tile.func.sdc constraints/mlse_tile.shift.sdc
+tile_views_inputs := flow/mlse_tile/views.tcl constraints/mlse_tile.func.sdc constraints/mlse_tile.shift.sdc
+
+$(call stamps,mlse_tile)/views.hash: FORCE
+	$(call hash_stamp,$(tile_views_inputs),,true)
+
+$(call stamps,mlse_tile)/views.done: $(call stamps,mlse_tile)/views.hash $(call stamps,mlse_tile)/eco.done
 	mkdir -p $(tile_views)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(tile_views) FLOW_HOME=$(FLOW_HOME) \

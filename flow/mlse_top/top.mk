@@ -79,7 +79,10 @@ $(call stamps,mlse_top)/route.done: $(call stamps,mlse_top)/route.hash $(call st
 	$(top_pinning) $(call orfs,mlse_top,do-route) NUM_CORES=$(top_cores)
 	touch $@
 
-$(call stamps,mlse_top)/final.done: $(call stamps,mlse_top)/route.done flow/mlse_top/names.tcl
+$(call stamps,mlse_top)/final.hash: FORCE
+	$(call hash_stamp,flow/mlse_top/names.tcl,,true)
+
+$(call stamps,mlse_top)/final.done: $(call stamps,mlse_top)/final.hash $(call stamps,mlse_top)/route.done
 	$(top_pinning) $(call orfs,mlse_top,do-final do-gds) NUM_CORES=$(top_cores)
 	NAMES_DATABASE=build/mlse_top/results/6_final.odb \
 	  $(top_pinning) openroad -no_init -no_splash -exit -threads 1 flow/mlse_top/names.tcl

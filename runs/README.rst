@@ -266,10 +266,10 @@ global placement's final overflow, or global routing's once it runs.
      - 
      - 
    * - :doc:`top_clock_layers`, top after its ECO stage
-     - sign-off started, in DRC at the close of the session
+     - sign-off OPEN on the tile's verdict alone, 28 passed
      - +66.6
      - 0
      - +12.5
      - 0
-     - 0 markers, LVS passes, DRC not ended
+     - 0 markers, DRC passes on 562 of 2,808 windows
      - 

@@ -128,17 +128,22 @@ rather than its middle as the target.
 Sign-off and own checks
 =======================
 
-``signoff run signoff/mlse_top.toml --record`` ran on all 15 cores from
-the top's ECO stage and the tile's recorded run. Every check it reached
-passed (lock, design, size, structure, placement, equiv, parasitics,
-electrical, slack, corners, bench, crossings, coverage, clocks,
-constrained, exceptions, sdc, rtl, gatesim, power, grid, macros, mutants,
-routing, ir and lvs), and DRC, 61 minutes after the run's start, had written reports for 303
-of its 562 windows; it was still running when the session closed, so the run gave no verdict and recorded
-nothing. Its timing files read setup +66.6 ps at SS (``coef[12]`` into tile
-7) and hold +12.5 ps at FF in both modes, and its drop files VDD 1.09% and
-VSS 1.30%. Its mutants left survivors 1, 10, 22, 26, 90 and 99, those of
-the earlier layout.
+``signoff run signoff/mlse_top.toml --record`` ran first on all 15 cores
+from the top's ECO stage and the tile's recorded run, and was stopped in
+DRC at the close of a session, with reports for 454 of its 562 windows. It
+was run again to its end on 13 cores (1 h 39 min) and recorded::
+
+    PASS  drc          3 of 3 items passed, 5914 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN mlse_top (not signed off): 28 passed; open: levels
+
+Every check of the top passed, and it is open only because the tile's own
+sign-off is (on its size). Setup is +66.6 ps at SS (``coef[12]`` into tile
+7), hold +12.5 ps at FF in both modes, the drop 1.09% on VDD and 1.30% on
+VSS, and the workload power 414.1 mW. DRC ran on 562 of the die's 2,808
+windows, with 1,027,560 markers in 17 rules that stock blocks break too
+left unjudged. The mutants left survivors 1, 10, 22, 26, 90 and 99, those
+of the earlier layout.
 
 ``tests/targets clock-flat`` on its parasitics passed at every corner:
 

@@ -32,9 +32,14 @@ run record `runs/mlse_tile_far_branches.rst`), then its ECO stage and views
 (`make tile-views`); the top was built from synthesis on those views with
 its clock nets on M6 and M7 (commit 37c9b1c, run record
 `runs/top_clock_layers.rst`, `make top-eco`). The later commits change run
-records, documents and the pending list only. The tile's sign-off
-(`signoff run signoff/mlse_tile.toml --record`) is OPEN on the size alone
-(26 checks passed) and is recorded in `runs/signoff.csv`. The top's sign-off was started on this layout and had not ended when the session closed; the top's sign-off figures in the table (setup, hold, slew, IR drop) were read from that run's timing and drop files, and the flat clock figures from `tests/targets clock-flat` on its parasitics.
+records, documents, the pending list, the tile testbench and the stage
+stamps of the build, none of which changes the layout. The figures below
+come from the sign-off runs of commit 94ae502, both recorded in
+`runs/signoff.csv` (`signoff run signoff/mlse_tile.toml --record` and
+`signoff run signoff/mlse_top.toml --record`), and from `tests/targets` and
+`tests/sim` on their parasitics and netlists. The tile's sign-off is OPEN
+on its size alone (26 checks passed). The top's is OPEN only because the
+tile's is (`levels`), with its other 28 checks passed.
 Neither level is signed off, for the reasons under Open. No release has
 been made of this layout. Release 1.0 (commit aa6ef10, record
 `runs/release_1_0.rst`) is the last signed-off layout, of the design before
@@ -54,15 +59,15 @@ the wanted competitors.
 | clock skew, every flop of clk | 100 ps (40 in a tile) | 38.8 ps SS, 35.2 TT, 33.5 FF | 78.0 ps SS, 61.7 TT, 52.8 FF (flat) | tests/targets clock-tile, clock-flat |
 | tile clock pins, spread | 15 ps | | 15.4 ps SS (missed), 12.9 TT, 11.4 FF; 307.5 to 322.8 ps from the port at SS against the budget of 300 (missed) | tests/targets clock-flat |
 | top flops inside the tile flops' range | budget | | 488.5 to 566.4 ps against 495.7 to 549.5 ps at SS (missed) | tests/targets clock-flat |
-| flat timing across the hierarchy | met | | func SS setup +4.5 ps (inside tile 0), hold +36.8 ps; the FF and shift sessions had not ended at the close of the session | tests/targets flat-timing |
+| flat timing across the hierarchy | met | | both modes at SS and FF: setup +4.5 ps at SS (inside tile 0), hold +11.7 ps at FF (inside tile 4); across a tile's edge setup +31.8 ps and hold +17.8 ps | tests/targets flat-timing |
 | SLVT share of instances | 25% | 17.1% | 7.5% of the top's own, 17.0% of the die | tests/targets vt |
 | tile routed utilization | 54% | 50.6% | | make tile-check-final |
 | channels between tiles | 12 um | | 8.64 um, every tile R0 | tests/targets floorplan |
-| DRC and LVS | clean | DRC passes on 58 of 289 windows in each of two draws (seeds 1 and 2), LVS passes | LVS passes; DRC had written reports for 454 of the 562 windows that sign-off drew when the session closed, with no verdict | sign-off |
+| DRC and LVS | clean | DRC passes on 58 of 289 windows in each of two draws (seeds 1 and 2), LVS passes | DRC passes on 562 of 2,808 windows, LVS passes | sign-off |
 | placed instances, without fill and taps | about 228,000 planned | 101,454 (size check: 90,379 cells against 81,000, open) | 11,496 own, 823,128 on the die | sign-off size, tests/targets vt |
 | scan shift through every chain | every chain | 5 chains | 43 chains, 73,514 flops, 2,302 shift cycles | tests/sim scan-sim |
 | four-state reset simulation | no control output unknown | passes on the final netlist | passes on the final netlist | tests/sim reset-netlist |
-| workload power | 9 to 11 mW a tile estimated | 51.1 mW at TT | not read (the run's report had not been written) | sign-off |
+| workload power | 9 to 11 mW a tile estimated | 51.1 mW at TT | 414.1 mW at TT (8 x 51.1 mW in the tiles, 5.4 mW of its own) | sign-off |
 
 ## What is closed and what is open
 
@@ -81,8 +86,10 @@ Closed:
   status word under its capture, and a ring reset no longer changes the
   control word under its capture. Both benches test it.
 - Mutants: tile 28 of 30 and 20 of 20 in its recorded sign-off and 27 of
-  30 and 20 of 20 in a second draw (`--seed 2`); top 26 of 30 and 18 of 20 in its sign-off run, with the survivors of the earlier layout. The
-  survivors are listed below.
+  30 and 20 of 20 in a second draw (`--seed 2`, before the tile's
+  `core_reset` run was extended, and 28 of 30 after it in a `--only mutants`
+  run of the same draw); top 26 of 30 and 18 of 20 in its sign-off run, with
+  the survivors of the earlier layout. The survivors are listed below.
 - The tile from RTL to GDS, with a scripted ECO stage on the routed database
   (874 hold buffers, every signal wire routed again on the kept guides, 0
   router markers). Its sign-off passes every check but the size (SIGNOFF
@@ -91,10 +98,12 @@ Closed:
   on the 164.16 um tile (die 384 x 720 um, 8.64 um channels), grid up to M9
   fed under each bump pad, clock trunk and H-tree on M6 and M7, and the ECO
   stage (30 hold buffers, 2 buffers for far clock loads, 0 router markers).
-  Its sign-off (`signoff run signoff/mlse_top.toml --record`, all 15 cores) passed every check it had reached, lvs included, and was still in DRC when the session closed, so the top has no verdict on this layout and its figures are not recorded.
+  Its sign-off (`signoff run signoff/mlse_top.toml --record`, 13 cores,
+  1 h 39 min) passes every check (DRC and LVS included) and is OPEN only on
+  the tile's verdict.
 - Own checks on the present layout: SLVT share (tile 17.1%, top's own 7.5%,
   die 17.0%), channels of 8.64 um with every tile R0, the tile's routed
-  utilization (50.6%), flat clock insertion and skew at SS, TT and FF (566.4 and 78.0 ps at SS against 590 and 100), the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to 1.96% against 3%), scan shift through all 43 chains of the top's final netlist and the 5 of the tile's, the four-state reset simulation of both final netlists, and flat timing in `func` at SS, and the checks' fault inputs (`make -f tests/targets/Makefile faults`, `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
+  utilization (50.6%), flat clock insertion and skew at SS, TT and FF (566.4 and 78.0 ps at SS against 590 and 100), the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to 1.96% against 3%), scan shift through all 43 chains of the top's final netlist and the 5 of the tile's, the four-state reset simulation of both final netlists, flat timing in both modes at SS and FF, and the checks' fault inputs (`make -f tests/targets/Makefile faults`, `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
 - Integration notes for the chip team (`doc/integration.rst`).
 
 Open, with its figure in `signoff/pending`:
@@ -106,7 +115,11 @@ Open, with its figure in `signoff/pending`:
   `top-clock-tree`): at SS the tile's pin to flop insertion is 230.5 ps
   against 230 (its skew, 38.8 ps, meets its 40), the tile clock pins lie 307.5 to 322.8 ps after the port against 300 and 15.4 ps apart against 15, and the top's own flops reach 7.2 ps before and 16.9 ps after the tile flops' range (flat, on sign-off's parasitics). In the die the tile's pin to flop insertion is 226.6 ps and its skew 38.4 ps, both within their budgets. The top's taps were balanced on placement parasitics, which read the tile pins 35 ps later than extraction does (run record `runs/top_clock_layers.rst`).
 
-Not run on the present layout or not ended when the session closed: the top's sign-off verdict (DRC was running), flat timing after its first session, the hand-off views and the integration notes' figures (which are those of the layout built at commit b85937f). `make signoff` as a whole has not been run from an empty folder; its steps were run one by one as listed in the run records.
+Not run on the present layout: `make signoff` as a whole from an empty
+folder. Its steps were run one by one, as listed in the run records, and
+the four sessions of flat timing ran as two processes side by side (the
+`func` sessions through `make -f tests/targets/Makefile flat-timing`, the
+`shift` sessions with the same script and settings by hand).
 
 Surviving mutants, each read against the RTL:
 - Tile survivor 16 sets a clamped candidate difference to 32 in place of 0
@@ -123,15 +136,20 @@ Surviving mutants, each read against the RTL:
   draw). None has a test that catches it.
 
 - The tile's second draw (`--seed 2`, not recorded) left survivors 3, 9
-  and 27, which no test catches yet. Survivor 3 compares the competitor
-  source with the window winner of state 4 with bit 0 forced to 1, so an
-  even winner's own candidate is not excluded; a directed case is needed.
-  Survivor 9 holds the test enable of the status hold register's clock gate
-  at 1, so the held status word reloads while a request is raised; the
-  register-transfer benches see only whole words, and an assertion that the
-  held word stays steady while the request is high would catch it.
-  Survivor 27 inverts the lower clamp of one branch-metric partial sum
-  (`rtl/bm_array.sv`, `partial_plus_i`) and was not read further.
+  and 27. Survivor 9 holds the test enable of the status hold register's
+  clock gate at 1, so the held status word reloads while a request is
+  raised. The tile's `core_reset` run now reads STATUS in every ring cycle
+  around 25 core resets and catches it (the same draw run again with
+  `--only mutants`). Survivors 3 and 27 are equivalent by reasoning, and no
+  test catches them. Survivor 3 adds the winner's own previous soft value
+  to the wanted competitor of state 4, and the LLR already takes the
+  minimum with that value, since the decided label is the winner of the
+  following state on the best path. Survivor 27 makes the lower clamp of
+  `partial_plus_i[1]` (`rtl/bm_array.sv`) give +76 in place of -76, and
+  with every point component within -45 to 45 both leave an axis distance
+  of 31 or more, which saturates the term to 60 either way. RTL copies with
+  each change ran beside the present RTL for 1,000,000 random cycles with
+  no difference at any port.
 
 Known weaknesses:
 - The tile's setup slack is +4.5 ps at SS, on the wanted competitors' path

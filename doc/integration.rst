@@ -23,19 +23,13 @@ strip give 377 um, and four tile rows and three channels between the 12 um
 south and 6 um north margins give 700.56 um, both rounded up to the 48 um bump
 pitch.
 
-Both levels are built from the RTL. The tile's figures below are those of
-the run record *Wanted competitors*, and the top's those of the run record
-*Top on the final tile views*, except the comparison of views with sign-off
-under Views, which was read on the hand-off views of the former and has not
-been read again. The tile was routed to 50.7% utilization,
-because the growth after synthesis came out below the 1.10 assumed. The
-block has not passed sign-off (Open items).
-
-A later layout of the same RTL has been built: the tile with copies of far
-clock branch points (run record *Tile: copies of far branch points*) and
-the top on its views with the trunk and H-tree on M6 and M7 (run record
-*Top clock on M6 and M7*). These notes have not been rewritten on it, and
-its hand-off views have not been written; the README gives its figures.
+Both levels are built from the RTL. The figures below are those of the
+layout of the run records *Tile: copies of far branch points* and *Top clock
+on M6 and M7*, read from the sign-off runs of both levels and from
+``tests/targets`` on their parasitics, unless a paragraph names another
+source. The tile was routed to 50.6% utilization, because the growth after
+synthesis came out below the 1.10 assumed. The block has not passed
+sign-off (Open items).
 
 Views
 =====
@@ -141,48 +135,51 @@ netlist with the tile's under each copy and the top's SPEF at each corner,
 where every driver with a load must be annotated. A LEF cut short stops the
 read-back with ``ODB-0292``, and a Liberty view cut short with a syntax error.
 
-The Liberty figures come from the view at SS in a context with propagated
-clocks, the ``func`` port budgets and the SDC's drivers and loads. Sign-off
-counts the budgets from a register's clock arrival, which its SS reports give
-as 572.8 and 496.8 ps late and early for ``clk`` and 532.3 ps late for ``ring_clk``,
-and the context counts from the same arrivals. The ports compared are the
-first data inputs of sign-off's SS setup and hold reports. Flat timing is
-``tests/targets`` on the netlists and parasitics of both levels, with the
-``func`` SDC.
+The Liberty figures come from the views in a context with propagated
+clocks, the ``func`` port budgets and the SDC's drivers and loads, setup
+from the SS view and hold from the FF view. Sign-off counts the budgets
+from a register's clock arrival, which its reports give as 549.6 ps late
+for ``clk`` and 529.0 ps late for ``ring_clk`` at SS, and 300.6 ps early for
+``ring_clk`` at FF, and the context counts from the same arrivals. The
+ports compared are the first data inputs of sign-off's SS setup report and
+FF hold report. Its SS hold report starts at no input port, and its FF hold
+report at none of ``clk``, so the hold of the ``clk`` inputs is not
+compared. Flat timing is ``tests/targets`` on the netlists and parasitics of
+both levels, with the ``func`` SDC.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at SS
+   * - Figure
      - Views
      - Sign-off
      - Flat timing
-   * - setup at the first data input, required time at the port
-     - ``ring_in[17]``: required 9,653.3 ps, slack +5,119.9 ps
-     - required 9,591.6 ps, slack +5,058.1 ps
+   * - setup at SS at the first data input, required time at the port
+     - ``ring_in[16]``: required 9,719.3 ps, slack +5,189.2 ps
+     - required 9,659.3 ps, slack +5,129.1 ps
      -
-   * - hold at the first data input, required time at the port
-     - ``smp_q[45]``: required 414.1 ps, slack +84.6 ps
-     - required 452.2 ps, slack +48.6 ps
+   * - hold at FF at the first data input, required time at the port
+     - ``ring_in[18]``: required 255.9 ps, slack +45.4 ps
+     - required 275.0 ps, slack +26.2 ps
      -
-   * - worst setup and hold through the view
-     - setup +283.9 ps (``llri[112]``), hold +84.6 ps (``smp_q[45]``)
+   * - worst setup at SS and hold at FF through the view
+     - setup +229.0 ps (``llrw[5]``), hold +45.4 ps (``ring_in[18]``)
      -
      -
-   * - worst setup and hold of the block
+   * - worst setup at SS and hold at FF of the block
      - ports only
-     - setup +62.6 ps, hold +9.6 ps (FF, ``shift``)
-     - setup +5.6 ps (inside tile 5, on the wanted competitors' path), hold +31.5 ps; across a tile's edge setup +44.9 ps (coefficients to tile 7)
+     - setup +66.6 ps, hold +12.5 ps (both modes)
+     - setup +4.5 ps (inside tile 0, on the wanted competitors' path), hold +11.7 ps (inside tile 4); across a tile's edge setup +31.8 ps (coefficients to tile 7) and hold +17.8 ps (LLRs of tile 2 to the packer)
 
-Against sign-off the view reads 61.8 ps (setup) and 36.0 ps (hold)
+Against sign-off the view reads 60.1 ps (setup) and 19.2 ps (hold)
 optimistic at these ports, because it leaves out the derates. The outputs
 read more optimistic in hold than the derate accounts for, since each output
 has one clock-to-output arc for the early and the late analysis. The port
 figures of flat timing are not compared. Flat timing counts the budgets from
 the mean arrival over every flop of the die, the tiles' included, so its port
 figures rest on another reference. Its worst paths lie inside the tiles or
-cross their edges, where a view of the top cannot show them. The TT and FF
-views and the ``shift`` mode are read but not compared with sign-off.
+cross their edges, where a view of the top cannot show them. The TT view and
+the ``shift`` mode are read but not compared with sign-off.
 
 Ports and budgets
 =================
@@ -314,7 +311,7 @@ Clock
 west edge, from the PLL beside the channelizer. A trunk runs to the centre of
 the tile array, and an H-tree of equal branches reaches the eight tile clock
 pins, which sit at the centre of each tile's south edge. The trunk and the
-H-tree are routed with double spacing on M5 to M7. The top's own flops
+H-tree are routed with double spacing on M6 and M7. The top's own flops
 hang on taps whose delay matches the tile insertion. ``ring_clk`` enters on
 the south edge 4.00 um from the west edge and drives the ring domain through
 the test clock mux.
@@ -332,31 +329,40 @@ insertion and 100 ps of skew at every corner.
      - TT
      - FF
    * - insertion
-     - 573.7 ps
-     - 477.2 ps
-     - 429.7 ps
+     - 566.4 ps
+     - 458.6 ps
+     - 402.1 ps
    * - skew
-     - 71.2 ps
-     - 66.0 ps
-     - 65.1 ps
-   * - tile clock pins, spread
-     - 19.3 ps
-     - 17.7 ps
-     - 16.7 ps
+     - 78.0 ps
+     - 61.7 ps
+     - 52.8 ps
+   * - tile clock pins
+     - 307.5 to 322.8 ps
+     - 254.5 to 267.3 ps
+     - 227.3 to 238.8 ps
    * - tile's own skew, worst copy
-     - 43.1 ps
-     - 39.6 ps
-     - 39.4 ps
+     - 38.5 ps
+     - 34.8 ps
+     - 33.7 ps
+   * - the tile flops
+     - 495.7 to 549.5 ps
+     - 403.4 to 451.1 ps
+     - 356.2 to 401.4 ps
    * - the top's own flops
-     - 839 flops, 502.6 to 573.7 ps
-     - 411.2 to 466.6 ps
-     - 364.5 to 410.7 ps
+     - 839 flops, 488.5 to 566.4 ps
+     - 396.9 to 458.6 ps
+     - 349.3 to 402.1 ps
 
-The budget puts the top's flops inside the tile flops' range. ``make
-top-clock-report`` reads the flow's own extraction, takes the tile flops from
-the view's clock tree paths, and places the top's flops at SS at
-512.9 to 584.6 ps
-against tile flops at 509.4 to 583.6 ps, so the latest top flops lie 1.0 ps after them, against the budget (``top-clock-tree`` in ``signoff/pending``). This report reads 584.6 ps of insertion at SS, while the flat check above reads 573.7 ps with sign-off's parasitics.
+The plan's budgets put the tile clock pins within 300 ps of the port and
+15 ps of each other, and the top's flops inside the tile flops' range. At SS
+the pins lie up to 322.8 ps from the port and 15.4 ps apart, and the top's
+own flops reach 7.2 ps before and 16.9 ps after the tile flops
+(``top-clock-tree`` in ``signoff/pending``). The top's flops are balanced at
+the clock tree stage on placement parasitics, which read the tile pins about
+35 ps later than extraction does. ``make top-clock-report`` reads the flow's
+own extraction and takes the tile flops from the view's clock tree paths. It
+places the top's flops at SS at 497.3 to 576.0 ps against tile flops at
+493.3 to 558.7 ps, and reads 576.0 ps of insertion.
 
 The decoders and the channelizer are balanced against the clock at the
 block's port registers, because the port budgets count from there. Sign-off
@@ -373,19 +379,19 @@ distance of one of them from that mean.
      - FF
    * - ``clk`` in ``func``
      - 373
-     - 534.8 ps, 32.3 ps
-     - 436.3 ps, 25.3 ps
-     - 385.3 ps, 21.0 ps
+     - 514.3 ps, 23.4 ps
+     - 414.8 ps, 19.3 ps
+     - 363.0 ps, 17.0 ps
    * - ``clk`` in ``shift``
      - 913
-     - 534.0 ps, 31.5 ps
-     - 424.6 ps, 37.3 ps
-     - 367.1 ps, 42.3 ps
+     - 520.4 ps, 28.5 ps
+     - 412.5 ps, 21.6 ps
+     - 355.8 ps, 25.7 ps
    * - ``ring_clk`` in ``func``
      - 540
-     - 495.9 ps, 31.2 ps
-     - 379.3 ps, 24.3 ps
-     - 316.7 ps, 20.8 ps
+     - 492.9 ps, 16.6 ps
+     - 381.9 ps, 14.4 ps
+     - 322.7 ps, 14.9 ps
 
 Resets
 ======
@@ -533,7 +539,7 @@ strong-interference calibration run (sigma 19.8 LSB, g = 5) on all eight
 pairs at full rate, at the typical corner (0.70 V). Its activity drives the
 power and drop analysis. The activity comes from a simulation without cell
 delays, so glitch power is not included. The drop limit is set at 1.25 times
-that power, 518 mW, or 740 mA in each rail.
+that power, 518 mW, or 739 mA in each rail.
 
 .. list-table::
    :header-rows: 1
@@ -545,13 +551,13 @@ that power, 518 mW, or 740 mA in each rail.
      - 51.1 mW
      - tile sign-off
    * - eight tiles
-     - 408.9 mW, 51.1 mW each
+     - 408.6 mW, 51.1 mW each
      - top sign-off
    * - the top's own cells
-     - 5.5 mW
+     - 5.4 mW
      - top sign-off
    * - block
-     - 414.4 mW, 592 mA
+     - 414.1 mW, 592 mA
      - top sign-off
 
 Static drop
@@ -565,8 +571,8 @@ supply pins and the tile's own worst drop, as a share of 0.70 V.
 
 In sign-off, the top's worst drop is 1.09% on VDD (7.63 mV at tile 3) and
 1.30% on VSS (9.10 mV at tile 2), within its 2.0% share. The tile's own worst drops are
-0.300% (2.1 mV) on VDD and
-0.267% (1.87 mV) on VSS. The table
+0.299% (2.1 mV) on VDD and
+0.266% (1.86 mV) on VSS. The table
 gives each placement (``tests/targets``, ``ir_placements.py``).
 
 .. list-table::
@@ -578,12 +584,12 @@ gives each placement (``tests/targets``, ``ir_placements.py``).
      - VDD drop of the placement
      - VSS drop of the placement
    * - 0
-     - 6.77
+     - 6.76
      - 8.87
      - 1.58
      - 1.92
    * - 1
-     - 7.37
+     - 7.36
      - 8.53
      - 1.69
      - 1.86
@@ -594,28 +600,28 @@ gives each placement (``tests/targets``, ``ir_placements.py``).
      - 1.96
    * - 3
      - 7.63
-     - 8.54
+     - 8.53
      - 1.74
      - 1.86
    * - 4
      - 6.82
      - 8.97
      - 1.59
-     - 1.94
+     - 1.93
    * - 5
-     - 7.38
+     - 7.37
      - 8.62
      - 1.69
      - 1.87
    * - 6
      - 6.87
-     - 8.60
+     - 8.59
      - 1.60
      - 1.87
    * - 7
      - 6.95
-     - 8.73
-     - 1.62
+     - 8.72
+     - 1.61
      - 1.89
 
 Layers
@@ -637,7 +643,7 @@ Layers
    * - M8, M9
      - power only, over the whole die
 
-The router uses M2 to M7 for the top's signals (329.8 mm of signal wire in
+The router uses M2 to M7 for the top's signals (327.4 mm of signal wire in
 all, sign-off's wire length of the top), and sign-off checks that no signal net lies above M7. Because the block fills M1
 to M7 with its cell rails, signals and grid and M8 and M9 with its power grid
 across the whole outline, no layer is left for wiring of the chip over it,
@@ -722,14 +728,14 @@ Neither level is signed off. The tile's sign-off is OPEN on its size alone
 (90,379 cells against at most 81,000 for the locked ceiling of 54,000, since
 the wanted competitors add about 23,000 cells), and the top's is OPEN only
 because the tile's is (``levels``); every other check of both passes. Of
-``tests/targets``, ``clock-tile`` misses the plan's tile budgets at SS
-(240.8 ps from the pin and 43.5 ps of skew against 230 and 40), and the
-flat clock misses the plan's budgets for the tile pins (316.3 to 335.6 ps
-from the port, 19.3 ps apart) and the top's flops (7.7 ps before and 1.2 ps
-after the tile flops' range), while insertion and skew pass their limits.
-Flat timing passes in both modes at SS and FF. ``signoff/pending`` lists
-each of these with its figures (``mlse_tile:size:cells``, ``clock-tile``,
-``top-clock-tree``).
+``tests/targets``, ``clock-tile`` misses the plan's tile budget for pin to
+flop insertion at SS by 0.5 ps (230.5 ps against 230), and the flat clock
+misses the plan's budgets for the tile pins (307.5 to 322.8 ps from the
+port against 300, 15.4 ps apart against 15) and for the top's flops (7.2 ps
+before and 16.9 ps after the tile flops' range), while insertion and skew
+pass their limits. Flat timing passes in both modes at SS and FF.
+``signoff/pending`` lists each of these with its figures
+(``mlse_tile:size:cells``, ``clock-tile``, ``top-clock-tree``).
 
 The following are left unchecked or only partly checked.
 
@@ -741,7 +747,7 @@ The following are left unchecked or only partly checked.
      - Run
    * - DRC
      - sign-off checks a sample of the die's windows
-       (the deck ran on 562 of the die's 2,808 windows with no violation judged, and 1,023,790 markers in 18 rules that stock blocks break too are not judged)
+       (the deck ran on 562 of the die's 2,808 windows with no violation judged, and 1,027,560 markers in 17 rules that stock blocks break too are not judged)
      - top sign-off
    * - LVS
      - ASAP7 has no LVS deck, so the GDS's metal and vias are traced to the

@@ -178,9 +178,68 @@ The drop of every tile placement passed (VDD 1.58 to 1.74%, VSS 1.86 to
 1.96%), as did the SLVT share (die 17.0%), the floorplan, scan shift through
 all 43 chains of the top's final netlist and the 5 of the tile's (2,302
 shift cycles), and the four-state reset simulation of both final netlists.
-Flat timing's first session (``func`` at SS) passed with setup +4.5 ps
-inside tile 0 and hold +36.8 ps. The checks' fault inputs (``make -f
-tests/targets/Makefile faults`` and ``make -f tests/sim/Makefile
-sim-faults``) each failed on their bad inputs, as they must. Flat timing's
-other sessions had not ended and the hand-off views were not started when
-the session closed; DRC had then written reports for 454 of 562 windows.
+Flat timing passed in all four sessions, each 34 to 42 minutes on one
+core. The ``func`` sessions ran through ``make -f tests/targets/Makefile
+flat-timing``, and the ``shift`` sessions with the same script and
+settings by hand beside them, to end within the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+     - Across a tile's edge
+   * - ``func`` at SS
+     - +4.5 ps (inside tile 0)
+     - +36.8 ps
+     - setup +31.8 ps (``coef[12]`` into tile 7)
+   * - ``func`` at FF
+     - +346.2 ps
+     - +11.7 ps (inside tile 4)
+     - hold +17.8 ps (LLRs of tile 2 into the packer)
+   * - ``shift`` at SS
+     - +930.0 ps
+     - +36.8 ps
+     -
+   * - ``shift`` at FF
+     - +1,043.9 ps
+     - +11.7 ps
+     -
+
+The checks' fault inputs (``make -f tests/targets/Makefile faults`` and
+``make -f tests/sim/Makefile sim-faults``) each failed on their bad inputs,
+as they must.
+
+Hand-off views
+==============
+
+``make handoff HANDOFF_CPUS=0-7`` wrote the views from the two recorded
+sign-off runs and stopped in the read-back::
+
+    not compared: ports of clk in hold, no input path in sign-off's SS report
+    not compared: ports of ring_clk in hold, no input path in sign-off's SS report
+    FAIL sign-off: no data port path in the SS hold report
+
+Sign-off's SS hold report of this layout holds ten register paths and no
+input port, so the hold comparison had no port to read. Hold is signed off
+at FF, where the report starts at ``ring_in[18]``, so the read-back now
+compares setup on the SS view with sign-off's SS report and hold on the FF
+view with its FF report, and fails as before when a report gives no data
+port. The second run passed every part of the read-back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Sign-off
+     - View
+   * - ``ring_in[16]``, setup at SS
+     - required 9,659.3 ps, slack +5,129.1 ps
+     - required 9,719.3 ps, slack +5,189.2 ps
+   * - ``ring_in[18]``, hold at FF
+     - required 275.0 ps, slack +26.2 ps
+     - required 255.9 ps, slack +45.4 ps
+
+No hold report of sign-off starts at a ``clk`` input, so those inputs are
+not compared in hold.

@@ -232,10 +232,11 @@ switch $part {
     # Port budgets of the functional SDC. Sign-off counts them from a
     # register's clock arrival, which is taken from its own paths: where a
     # report starts at an input port, the input external delay line gives that
-    # arrival, late in setup and early in hold.
-    set process SS
+    # arrival, late in setup at SS and early in hold at FF.
+    set checks {setup {max SS slow} hold {min FF fast}}
     set arrivals {}
-    foreach {check side} {setup max hold min} {
+    dict for {check where} $checks {
+      lassign $where side process corner
       foreach found [input_paths $signoff_run/timing/func/$process/$check.rpt] {
         lassign $found port clock endpoint path
         if {[regexp {\s([-\d.]+)\s+([-\d.]+) [\^v] input external delay} $path -> delay time]} {
@@ -245,7 +246,8 @@ switch $part {
     }
     # A clock and side without such a path keeps no budget, and is named.
     foreach clock {clk ring_clk} {
-      foreach side {max min} {
+      dict for {check where} $checks {
+        lassign $where side process corner
         if {[dict exists $arrivals $clock $side]} {
           puts [format "sign-off: %s register arrival %.1f ps %s at %s" $clock [dict get $arrivals $clock $side] \
             [dict get {max late min early} $side] $process]
@@ -282,8 +284,8 @@ switch $part {
     # The first path of each check from a data port, against sign-off's
     # report of it. The resets are left out, because their bound ignores the
     # clock latency, which the view cannot.
-    set corner slow
-    foreach {check side} {setup max hold min} {
+    dict for {check where} $checks {
+      lassign $where side process corner
       set port ""
       foreach found [input_paths $signoff_run/timing/func/$process/$check.rpt] {
         lassign $found port clock endpoint path
@@ -311,7 +313,8 @@ switch $part {
         $port $check $process $model_arrival [expr {$model_arrival + $sign * $model_slack}] $model_slack]
     }
 
-    foreach delay {max min} {
+    dict for {check where} $checks {
+      lassign $where delay process corner
       set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
       puts [format "worst %s through the view at %s: %+.1f ps, %s -> %s" [dict get {max setup min hold} $delay] $process \
         [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]

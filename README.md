@@ -34,7 +34,8 @@ its clock nets on M6 and M7 (commit 37c9b1c, run record
 `runs/top_clock_layers.rst`, `make top-eco`). The later commits change run
 records, documents, the pending list, the tile testbench and the stage
 stamps of the build, none of which changes the layout. The figures below
-come from the sign-off runs of commit 94ae502, both recorded in
+come from the sign-off runs of commits 17e71b5 (top) and 7d99042 (tile,
+with the extended `core_reset` run), both recorded in
 `runs/signoff.csv` (`signoff run signoff/mlse_tile.toml --record` and
 `signoff run signoff/mlse_top.toml --record`), and from `tests/targets` and
 `tests/sim` on their parasitics and netlists. The tile's sign-off is OPEN
@@ -104,7 +105,14 @@ Closed:
 - Own checks on the present layout: SLVT share (tile 17.1%, top's own 7.5%,
   die 17.0%), channels of 8.64 um with every tile R0, the tile's routed
   utilization (50.6%), flat clock insertion and skew at SS, TT and FF (566.4 and 78.0 ps at SS against 590 and 100), the drop of every tile placement (VDD 1.58 to 1.74%, VSS 1.86 to 1.96% against 3%), scan shift through all 43 chains of the top's final netlist and the 5 of the tile's, the four-state reset simulation of both final netlists, flat timing in both modes at SS and FF, and the checks' fault inputs (`make -f tests/targets/Makefile faults`, `make -f tests/sim/Makefile sim-faults`), each failing on its bad input.
-- Integration notes for the chip team (`doc/integration.rst`).
+- Hand-off views of `mlse_top` (`make handoff`) from the two recorded
+  sign-off runs, each read back once with the tool that would use it. The
+  Liberty views read 60.1 ps optimistic in setup at SS and 19.2 ps in hold
+  at FF against sign-off at the compared ports, because they carry no
+  derates. The hold of the `clk` inputs is not compared, since no hold
+  report of sign-off starts at one.
+- Integration notes for the chip team (`doc/integration.rst`), on the
+  present layout.
 
 Open, with its figure in `signoff/pending`:
 - The tile's size: 90,379 cells in its sign-off (buffers and ties aside)
@@ -172,10 +180,10 @@ Known weaknesses:
 - `duplicates` lists, among others, the two clamps of `rtl/acs_array.sv`
   (the reliabilities' and the candidate differences'), two stimulus shapes of
   `model/gen_cases.py` and two STATUS checks of the top bench.
-- CI (`.ci/run` in a fresh clone of commit 190f7a3 with an empty HOME)
-  passed 15 of 15 checks in 2,891 s on 7 cores beside the tile's detailed
-  routing, over the aim of 20 minutes on so few cores (1,205 s on 12 cores
-  at commit 8ae933b).
+- CI (`.ci/run` in a fresh clone of commit 54aa980 with an empty HOME)
+  passed 15 of 15 checks in 2,979 s on 6 cores beside the tile's sign-off,
+  over the aim of 20 minutes on so few cores (1,205 s on 12 cores at commit
+  8ae933b).
 
 ## Tools
 

@@ -32,8 +32,9 @@ run record `runs/mlse_tile_far_branches.rst`), then its ECO stage and views
 (`make tile-views`); the top was built from synthesis on those views with
 its clock nets on M6 and M7 (commit 37c9b1c, run record
 `runs/top_clock_layers.rst`, `make top-eco`). The later commits change run
-records, documents, the pending list, the tile testbench and the stage
-stamps of the build, none of which changes the layout. The figures below
+records, documents, the pending list, the tile testbench, the stage
+stamps of the build and the hand-off read-back, none of which changes the
+layout. The figures below
 come from the sign-off runs of commits 17e71b5 (top) and 7d99042 (tile,
 with the extended `core_reset` run), both recorded in
 `runs/signoff.csv` (`signoff run signoff/mlse_tile.toml --record` and
